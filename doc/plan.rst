@@ -221,8 +221,9 @@ four fan-out registers, each feeding a quarter of the correlators. A pass
 over W words takes max(W, H + 8) cycles and passes run back to back, so a
 sweep of 512 REs takes P x 256 core cycles. The sweep time is the number of
 core cycles from the first to the last capture-memory read of the sweep,
-both counted. The lane sends it, and the pass count, after the last pass
-energies.
+both counted: (P - 1) x max(W, H + 8) + W, which is 16,384 at W = 256 and
+H = 16. The lane sends it, and the pass count, after the last pass
+energies. An estimate gives ceil(W / ``est_segment``) estimates.
 
 Arming takes ceil(N / 4) + H + 16 cycles at most (under 1,100 for m0 up to
 2,047), so a lane is armed long before the capture of its symbol is
