@@ -1,0 +1,187 @@
+Olallie-BMS design review
+=========================
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their plusarg (``+test=NAME``) in the top-level
+testbench. A row whose test is not yet written or not yet passing says so.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sweep time timed port to port includes seeding, pipeline fill and
+       register crossings (about 44 cycles at H = 16), so a pass looks
+       longer than the 256 cycles that 16,384 cycles implies.
+     - high
+     - Sweep time is counted in the lane from the first to the last
+       capture read. Pass-0 seeds are made at arm. Start and drain
+       latency have their own bound.
+     - ``workload``: ``FIGURE sweep_cycles``, ``sweep_passes``,
+       ``hypotheses`` from the registers, ``sweep_latency_cycles`` from
+       the ports against its bound. Goal ``sweep_cycles_per_pass`` of the
+       sign-off limits.
+   * - R2
+     - Three carriers estimating at once put six words in four cycles into
+       one estimate SRAM, which has no ready, so estimates are lost.
+     - high
+     - One estimate runs at a time. A second start is refused.
+     - ``estimates``: slots 0, 4 and 8 on three carriers, each estimate
+       checked through its measurement record. Assertion in the estimate
+       store that a staged word is written before it is refilled.
+   * - R3
+     - A tree band of 390 +/- 40 ps lets an RE capture flop sit at 352 ps,
+       outside the 360 to 420 ps window of the FFT block.
+     - high
+     - RE capture flops have their own target of 390 +/- 30 ps.
+     - Clock report at SS (min and max ``clk_div2`` arrival at the RE
+       capture flops). Not yet run: needs the clock tree.
+   * - R4
+     - Divider flops balanced as ordinary core sinks put the divided roots
+       at 444 to 509 ps, so the RE window and the 715 ps insertion limit
+       are missed.
+     - high
+     - Divider flops hang on the ``clk_core`` pin buffer on a branch of
+       their own.
+     - STA before the tree from divider clock pin to divided root, and the
+       first clock report. Not yet run: needs the clock tree.
+   * - R5
+     - The east lane column is 340 um from the clock pin, so a common
+       target of 390 ps cannot be met with RVT clock cells.
+     - medium
+     - One common target T (about 460 ps) for all exchanging sinks, LVT
+       clock buffers and gates.
+     - Top clock tree run with the lane abstract. Not yet run.
+   * - R6
+     - Without scaling, a wrong ID at -12 dBFS sums near 2^37 in a pass, so
+       every metric saturates and the peak scan reports all IDs or none.
+     - high
+     - Rounding right shift of the segment sums to 16 bits before the
+       squarer. Saturation with sticky flags at every later stage.
+     - ``saturation``: noise at -12 dBFS with one planted ID gives exactly
+       one detection; full-scale REs at scale 0 stop at 2^32 - 1 with the
+       flags set. Model tests of the rounding and saturation.
+   * - R7
+     - Divider flops reset by ``rst_core_n`` stop the divided clocks and
+       restart them out of phase with the FFT block.
+     - high
+     - Divider flops take no functional reset. ``div_sync`` loads the
+       aligned phase and sets a sticky bit when it moves the phase outside
+       reset.
+     - ``reset_core`` (REs captured exactly after a core reset alone),
+       ``div_sync`` (misaligned pulse sets the bit, aligned one changes
+       nothing), the four-state run with ``div_sync`` inside reset.
+   * - R8
+     - During a core reset alone, AXI4-Lite writes to lane registers are
+       answered OKAY and lost, and a half-sent record is cut.
+     - high
+     - Reset levels cross domains. SLVERR for registers of logic in reset.
+       A record moves whole to the div4 buffer. No partial record.
+     - ``reset_core``, ``reset_div2``, ``reset_div4``: each reset alone
+       for 37 core cycles with a write and a record in flight, then an
+       access in the first cycle after release.
+   * - R9
+     - A reset of div2 or core alone mid-capture leaves a hung memory or a
+       capture with a hole. REs of a symbol arriving while the memory is
+       swept are written from the middle of the window.
+     - high
+     - Window, ownership and count in core. A reset of either aborts and
+       invalidates the capture. A capture starts only at ``sc_first`` of
+       an armed window. Arm is refused while the memory holds a symbol.
+     - ``reset_core`` and ``reset_div2`` mid-capture (abort flag, no
+       sweep of that capture, next capture correct), ``capture_errors``
+       (overrun, arm refused while held).
+   * - R10
+     - At H = 12 or 24 the last pass carries IDs 1,024 to 1,031, which
+       wrap onto IDs 0 to 7 and make them falsely detected.
+     - medium
+     - The lane sends no ID above 1,023. The hypothesis accumulator
+       asserts that none reaches it.
+     - Lane assertion on the derived ID. Sign-off goals on
+       ``sweep_hypotheses`` and ``sweep_spare_hypotheses``. A bench build
+       at H = 12 and H = 24 is not yet scripted.
+   * - R11
+     - ``cfg_*`` launched on ``clk_div2`` stays valid for two core cycles,
+       so a lane takes each write and command twice.
+     - medium
+     - A core-domain stage drives one-cycle ``cfg_valid`` pulses. Every
+       lane port is on ``clk_core``. Lane status bits are levels or
+       sticky.
+     - Assertion at every lane that ``cfg_valid`` is never high two cycles
+       running. ``workload`` checks each metric against one sweep's
+       energy.
+   * - R12
+     - With ``m_axis_tready`` low, a stalled peak scan holds its buffer
+       while the next series clears and sweeps into it.
+     - medium
+     - Clear and sweep start are refused on a carrier whose scan is
+       pending or running. The scan stalls while the report FIFO is full.
+     - ``backpressure``: ``tready`` low for a whole scan with a sweep
+       start issued meanwhile.
+   * - R13
+     - SRAM hold at FF can cost several thousand buffers at the top,
+       outside the cell estimate.
+     - medium
+     - SRAM clock pins hang on the register tree. Hold buffers are counted
+       in the placed-cell figure.
+     - First top clock tree run. Not yet run.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The jump and pass-0 seeds are made at arm, but a sweep that latched
+       its configuration at start would use a slot written during the
+       capture for passes 1 onward.
+     - high
+     - The configuration is latched once, at arm, and used for the
+       capture window, all seeds, the sweep and any estimate of the held
+       symbol. Later writes apply at the next arm.
+     - ``config_latch``: a slot written between arm and start changes no
+       metric.
+   * - S2
+     - An asynchronously asserted reset reaches running flops of other
+       domains inside their setup window.
+     - high
+     - Both edges of every reset pass through the two synchronizer flops,
+       and only that registered output is used in any domain.
+     - Reset crossing check of the sign-off command (scheme of the reset
+       synchronizers), and the reset runs of the bench.
+   * - S3
+     - A reset of one domain leaves the lane shadows and the register file
+       different, so a sweep runs with configuration that read-back does
+       not show.
+     - high
+     - After a release of ``rst_core_n`` or ``rst_div2_n`` the register
+       block rewrites every lane shadow from the register file, and
+       commands are answered SLVERR until it ends.
+     - ``config_latch`` and ``reset_core``, ``reset_div2``: configure,
+       reset one domain, sweep without rewriting, compare with the model
+       for the configuration that read-back shows.
+   * - S4
+     - Between the last sweep and the estimate nobody owns the capture
+       memory, so a new capture can overwrite the symbol.
+     - high
+     - The captured symbol is held until software releases it. Arm is
+       refused while it is held, so no capture can overwrite it.
+     - ``capture_errors`` (arm refused while held) and ``estimates``
+       (estimate after a sweep of the held symbol).
