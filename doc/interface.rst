@@ -356,6 +356,12 @@ with the armed slot and symbol. The capture starts with the RE at
   state returns to free.
 * A reset of ``rst_div2_n`` or ``rst_core_n`` during a capture aborts it in
   the same way, so no lane sweeps a capture with a hole.
+* While armed, REs of the lane below ``sc_first`` are skipped, and REs of
+  another slot or symbol are ignored. While capturing, REs between the
+  taken subcarriers are skipped. The previous RE for the order check is
+  the last RE of the lane in the armed symbol, taken or not.
+* A capture whose next subcarrier never arrives stays in the capturing
+  state until an RE of the lane from another symbol aborts it.
 
 While the state is held, the router does not write the memory. A new
 symbol can be captured only after release and a new arm.

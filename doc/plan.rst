@@ -187,6 +187,12 @@ vectoring exactly as follows, on 48-bit signed x and y:
 t(0..15) = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
 1, 0.
 
+The estimate counts n of the two antennas are equal in normal operation.
+Where they differ, n is the smaller. For TRS, n2 is the partner's count,
+and X pairs the partner's estimate with the conjugate of the resource's.
+The normalization only shifts right, so the angle is accurate to a few
+units for sums of 2^14 and more, and coarse for very small ones.
+
 The timing phase is the phase step between adjacent RB pairs, and the
 frequency phase the phase step between the two symbols of a TRS pair. The
 host converts them to seconds and hertz from the numerology.
