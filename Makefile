@@ -1,0 +1,156 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+THREADS := 8
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_THREADS := $(THREADS)
+export FLOW_CHECKS ?= fatal
+
+.PHONY: all FORCE
+all: top-place
+
+# SOURCES
+RTL_PACKAGE := rtl/bms_pkg.sv
+RTL_ALL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_bms_lane ?= $(RTL_ALL)
+RTL_bms_top ?= $(RTL_ALL)
+SDC_bms_lane ?= constraints/bms_lane.func.sdc
+SDC_bms_top ?= constraints/bms_top.func.sdc
+
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+LANE_CORNERS := SS TT FF
+LANE_VIEWS := $(BUILD)/bms_lane/abstract/bms_lane.lef $(BUILD)/bms_lane/abstract/bms_lane_SS.lib
+VIEWS_bms_lane :=
+VIEWS_bms_top := $(MACRO_LEFS) $(MACRO_LIBS) $(LANE_VIEWS)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone. A layout stage hashes
+# only the sections of the settings that it reads.
+SECTION_FILTER := /^\# [A-Z][A-Z ]*$$/ { keep = index(sections, "|" substr($$0, 3) "|") > 0 } keep
+
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; $(if $(3),awk -v sections='|$(4)|' '$(SECTION_FILTER)' $(3);) } \
+	  | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/bms_lane/synth/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_bms_lane) $(SDC_bms_lane) tools/synth.tcl,$(call SYNTH_SETTINGS,bms_lane))
+
+$(BUILD)/bms_lane/synth/bms_lane.v: $(BUILD)/bms_lane/synth/inputs.sha
+	$(call synthesize,bms_lane,$(RTL_bms_lane),$(SDC_bms_lane),,,)
+	$(call write_reference,bms_lane,$(RTL_bms_lane),,scan_out)
+
+$(BUILD)/bms_top/synth/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_bms_top) $(SDC_bms_top) tools/synth.tcl $(MACRO_LIBS),$(call SYNTH_SETTINGS,bms_top))
+
+$(BUILD)/bms_top/synth/bms_top.v: $(BUILD)/bms_top/synth/inputs.sha
+	$(call synthesize,bms_top,$(RTL_bms_top),$(SDC_bms_top),bms_lane,$(MACRO_LIBS),$(MACRO_LEFS))
+	$(call write_reference,bms_top,$(RTL_bms_top),bms_lane,scan_out,$(MACRO_LIBS))
+
+# LAYOUT STAGES
+# $(1) level, $(2) stage, $(3) input of the stage, $(4) its scripts, $(5) its settings
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(VIEWS_$(1)) FORCE
+	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(SDC_$(1)) flow/open.tcl $(4),$$(LAYOUT_SETTINGS),flow/$(1).cfg.tcl,$(5))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) \
+	FLOW_MACRO_VIEWS="$(VIEWS_$(1))" \
+	  $$(call layout,$(firstword $(4)),$(BUILD)/$(1)/$(2)/$(2).log)
+endef
+
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl
+GLOBAL_SCRIPTS := flow/global.tcl flow/scan_stitch.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/report.tcl
+
+FLOORPLAN_SETTINGS := FLOORPLAN|MACRO PLACEMENT|PINS|ROUTING|TAPS
+GLOBAL_SETTINGS := ROUTING|SCAN|PLACEMENT
+PLACE_SETTINGS := ROUTING|TAPS|REPAIR
+
+$(foreach level,bms_lane bms_top,\
+  $(eval $(call layout_stage,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))\
+  $(eval $(call layout_stage,$(level),grid,$(BUILD)/$(level)/floorplan/$(level).odb,flow/grid.tcl,POWER GRID))\
+  $(eval $(call layout_stage,$(level),scan,$(BUILD)/$(level)/grid/$(level).odb,flow/scan_swap.tcl,SCAN))\
+  $(eval $(call layout_stage,$(level),global,$(BUILD)/$(level)/scan/$(level).odb,$(GLOBAL_SCRIPTS),$(GLOBAL_SETTINGS)))\
+  $(eval $(call layout_stage,$(level),place,$(BUILD)/$(level)/global/$(level).odb,$(PLACE_SCRIPTS),$(PLACE_SETTINGS))))
+
+# LANE VIEWS
+# Written from the placed lane for now, one corner per session, from the
+# constraints without their driving cells.
+$(BUILD)/bms_lane/abstract/inputs.sha: $(BUILD)/bms_lane/place/bms_lane.odb FORCE
+	$(call content_stamp,$(BUILD)/bms_lane/place/bms_lane.odb $(SDC_bms_lane) flow/open.tcl flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
+
+$(BUILD)/bms_lane/abstract/bms_lane.views.sdc: $(BUILD)/bms_lane/abstract/inputs.sha
+	grep -v set_driving_cell $(SDC_bms_lane) > $@
+
+define lane_view
+$(BUILD)/bms_lane/abstract/bms_lane_$(1).lib: $(BUILD)/bms_lane/abstract/bms_lane.views.sdc
+	FLOW_LEVEL=bms_lane FLOW_STAGE_DIR=$(BUILD)/bms_lane/abstract FLOW_INPUT=$(BUILD)/bms_lane/place/bms_lane.odb \
+	FLOW_SDC=$(BUILD)/bms_lane/abstract/bms_lane.views.sdc FLOW_CORNER=$(1) FLOW_MACRO_VIEWS= \
+	  $$(call layout,flow/abstract.tcl,$(BUILD)/bms_lane/abstract/abstract_$(1).log)
+endef
+$(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner))))
+
+$(BUILD)/bms_lane/abstract/bms_lane.lef: $(BUILD)/bms_lane/abstract/bms_lane_SS.lib
+
+# EQUIVALENCE
+$(BUILD)/bms_lane/equivalence/inputs.sha: $(BUILD)/bms_lane/global/bms_lane.odb $(BUILD)/bms_lane/synth/bms_lane.v FORCE
+	$(call content_stamp,$(BUILD)/bms_lane/global/bms_lane.v $(BUILD)/bms_lane/synth/bms_lane_ref.v tools/equivalence_job.yaml,$(EQUIV_VERSION))
+
+$(BUILD)/bms_lane/equivalence/passed: $(BUILD)/bms_lane/equivalence/inputs.sha
+	$(call check_equivalence,bms_lane,$(BUILD)/bms_lane/global/bms_lane.v,$(BUILD)/bms_lane/equivalence/run,'clk_core',scan_out)
+	touch $@
+
+# SHIFT MODE
+# Each mode is timed in a session of its own, since the modes hold scan_mode
+# and scan_en at opposite values.
+define shift_report
+$(BUILD)/$(1)/place/summary_shift.rpt: $(BUILD)/$(1)/place/$(1).odb constraints/$(1).shift.sdc flow/report_mode.tcl flow/report.tcl
+	FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/place FLOW_INPUT=$(BUILD)/$(1)/place/$(1).odb \
+	FLOW_SDC=constraints/$(1).shift.sdc FLOW_MODE=shift FLOW_MACRO_VIEWS="$(VIEWS_$(1))" \
+	  $$(call layout,flow/report_mode.tcl,$(BUILD)/$(1)/place/report_shift.log)
+endef
+$(foreach level,bms_lane bms_top,$(eval $(call shift_report,$(level))))
+
+# CHECKS
+define floorplan_check
+$(BUILD)/$(1)/place/floorplan_check.txt: $(BUILD)/$(1)/place/$(1).odb scripts/check_floorplan.py flow/$(1).cfg.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place/$(1).def --settings flow/$(1).cfg.tcl \
+	  --platform $(PLATFORM_DIR) $(VIEWS_$(1)) > $$@.next || { cat $$@.next; false; }
+	mv $$@.next $$@
+endef
+$(foreach level,bms_lane bms_top,$(eval $(call floorplan_check,$(level))))
+
+# TARGETS
+.PHONY: lane-synth lane-floorplan lane-grid lane-scan lane-global lane-place lane-views lane-equivalence
+.PHONY: top-synth top-floorplan top-grid top-scan top-global top-place ci-flow
+lane-synth: $(BUILD)/bms_lane/synth/bms_lane.v
+lane-floorplan: $(BUILD)/bms_lane/floorplan/bms_lane.odb
+lane-grid: $(BUILD)/bms_lane/grid/bms_lane.odb
+lane-scan: $(BUILD)/bms_lane/scan/bms_lane.odb
+lane-global: $(BUILD)/bms_lane/global/bms_lane.odb
+lane-place: $(BUILD)/bms_lane/place/bms_lane.odb $(BUILD)/bms_lane/place/floorplan_check.txt \
+  $(BUILD)/bms_lane/place/summary_shift.rpt
+	cat $(BUILD)/bms_lane/place/summary.rpt $(BUILD)/bms_lane/place/summary_shift.rpt
+lane-views: $(LANE_VIEWS) $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/abstract/bms_lane_$(corner).lib)
+lane-equivalence: $(BUILD)/bms_lane/equivalence/passed
+top-synth: $(BUILD)/bms_top/synth/bms_top.v
+top-floorplan: $(BUILD)/bms_top/floorplan/bms_top.odb
+top-grid: $(BUILD)/bms_top/grid/bms_top.odb
+top-scan: $(BUILD)/bms_top/scan/bms_top.odb
+top-global: $(BUILD)/bms_top/global/bms_top.odb
+top-place: $(BUILD)/bms_top/place/bms_top.odb $(BUILD)/bms_top/place/floorplan_check.txt \
+  $(BUILD)/bms_top/place/summary_shift.rpt
+	cat $(BUILD)/bms_top/place/summary.rpt $(BUILD)/bms_top/place/summary_shift.rpt
+
+# The lane through global placement with its checks, then its last netlist
+# proved against the RTL.
+ci-flow: lane-global lane-equivalence

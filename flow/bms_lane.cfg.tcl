@@ -1,0 +1,64 @@
+# FLOORPLAN
+set lane_master {}
+# Scan flops count at their own size here, since the swap follows the floorplan.
+set core_utilization 0.58
+set core_aspect 1.5                          ;# width over height
+set core_margin {1.08 1.08 0.864 0.864}      ;# bottom top left right, in rows and sites
+set outline_step {0.432 0.54}                ;# keeps pins on track in every copy
+
+# PINS
+# All pins face the spine. West to east: configuration and status, clock and
+# scan, capture memory, then pass energies and estimates.
+set pin_layers {M4 M5}
+set pin_edge_exclude {{left * *} {right * *} {bottom * *}}
+set pin_regions {
+  {{cfg_* status*}            top {0.02 * $die_width} {0.27 * $die_width}}
+  {{clk_core rst_n scan_*}    top {0.27 * $die_width} {0.36 * $die_width}}
+  {{cap_*}                    top {0.36 * $die_width} {0.70 * $die_width}}
+  {{nrg_* est_*}              top {0.70 * $die_width} {0.98 * $die_width}}
+}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo {2.0 2.0}
+
+# POWER GRID
+# M6 straps are the block's supply pins, so the top reaches them from M7.
+set grid_pin_layer M6
+set grid_straps {
+  {M5 0.12  0.072 5.4 0.300 1}
+  {M6 0.288 0.096 5.4 0.513 1}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set macro_grids {}
+
+# SCAN
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_bits {0 1 2 3}
+set scan_enable_port scan_en
+set scan_pin_edge top
+set scan_exclude {}
+set synchronizer_first_stages {}
+set block_scan_outputs {}
+
+# PLACEMENT
+set place_density 0.66
+set place_seed 1
+
+# CHECKS
+set check_utilization_max 0.70
+set macro_orientations {}
+
+# REPAIR
+# Threshold swaps are left out and leaky cells barred from sizing, which keeps
+# the SLVT share of synthesis, at most 28% of the cells.
+set repair_leakage_limit 2
+set repair_vt_swap 0
+set repair_setup_margin 0

@@ -1,0 +1,124 @@
+# FLOORPLAN
+# The die follows the lane outline: two rows of four lanes and the spine
+# between them, held at 2:1. The spine is no lower than planned, and grows
+# until its rows hold the top's cells at the target utilization.
+set lane_master bms_lane
+set spine_height_min 95.0
+set spine_utilization 0.62
+set channel 10.0
+set die_aspect 2.0
+set min_edge_margin 0.0
+set core_margin {2.16 2.16 1.296 1.296}      ;# inside the spine, in rows and sites
+set outline_step {0.432 0.54}
+
+# MACRO PLACEMENT
+# Capture stacks sit beside their lane's capture pins, west of them in the
+# west half and east of them in the east half, with the pin edge toward them.
+set capture_pin_span {0.36 0.70}             ;# of the lane width, as the lane's pin regions
+set estimate_pair_offset 40.0                ;# from the die centre to each pair's centre
+set pair_gap 1.08                            ;# between back-to-back SRAMs
+set buffer_gap 12.0                          ;# between the hypothesis buffers of a column pair
+set buffer_offsets {-2.0 7.0}                ;# of each pair from its channel, clear of the capture stacks
+
+# PINS
+set pin_layers {{M4 M6} {M5 M7}}
+set pin_regions {
+  {{clk_core div_sync rst_* re_*}     left   {$spine_bottom + 2.0} {$spine_top - 2.0}}
+  {{s_axil_* m_axis_* irq}            top    {$edge_margin + 2 * $lane_width + $channel} {$edge_margin + 2 * $lane_width + 2 * $channel}}
+  {{scan_clk scan_mode scan_en scan_in[32] scan_in[33] scan_in[34] scan_in[35]
+    scan_out[32] scan_out[33] scan_out[34] scan_out[35]} bottom {$die_width - $edge_margin} {$die_width}}
+}
+
+# The chains of both lanes of a column leave by the channel west of it, since
+# the pins are placed before the chains are stitched and cannot follow them.
+for {set column 0} {$column < 4} {incr column} {
+  set ports {}
+  foreach lane [list $column [expr {$column + 4}]] {
+    for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
+      lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+  set column_left "\$edge_margin + $column * (\$lane_width + \$channel)"
+  lappend pin_regions [list $ports bottom "max(0.0, $column_left - \$channel)" $column_left]
+}
+
+# Lanes block M1 to M6 at the edges, so the pins on the south and north edges
+# keep to the channels.
+set pin_edge_exclude {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend pin_edge_exclude \
+    [list bottom "\$edge_margin + $column * (\$lane_width + \$channel)" \
+      "\$edge_margin + $column * (\$lane_width + \$channel) + \$lane_width"] \
+    [list top "\$edge_margin + $column * (\$lane_width + \$channel)" \
+      "\$edge_margin + $column * (\$lane_width + \$channel) + \$lane_width"]
+}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo {2.0 2.0}
+
+# POWER GRID
+# Core straps stay inside the spine, but for M9, which spans the die. Over the
+# lanes, M7 straps land on the lanes' M6 pins and carry M8 to the M9 mesh.
+set grid_pin_layer M9
+set grid_straps {
+  {M5 0.12  0.072 5.4  0.300 0}
+  {M6 0.288 0.096 5.4  0.513 0}
+  {M7 0.544 0.192 10.8 1.000 0}
+  {M8 1.6   1.0   21.6 2.000 0}
+  {M9 1.6   1.0   21.6 4.000 1}
+}
+set grid_connects {
+  {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}
+}
+set macro_grids {
+  {lane_grid bms_lane {0 0 0 0}
+    {{M7 0.544 0.192 10.8 1.000} {M8 1.6 1.0 21.6 2.000}}
+    {{M6 M7 0.078} {M7 M8} {M8 M9 0.114}}}
+  {sram_grid {fakeram_256x64 fakeram_256x128} {2.0 2.0 2.0 2.0}
+    {}
+    {{M4 M5}}}
+}
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# SCAN
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_bits {32 33 34 35}
+set scan_enable_port scan_en
+set scan_pin_edge bottom
+set scan_exclude {u_clock_reset.u_clock_div.*}
+set synchronizer_first_stages {*reset_sync.stage1*}
+set block_scan_outputs {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend block_scan_outputs "u_lane_$lane/scan_out\[$bit\]" "scan_out\[[expr {4 * $lane + $bit}]\]"
+  }
+}
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# CHECKS
+set check_utilization_max 0.75
+set macro_orientations {
+  {u_lane_[0-3] R0} {u_lane_[4-7] MX}
+  {u_capture_mem_[0145]* MY} {u_capture_mem_[2367]* R0}
+  {u_hyp_accum_* MY}
+  {u_est_store*sram_[02]* R0} {u_est_store*sram_[13]* MY}
+}
+
+# REPAIR
+# The top's share of SLVT is low, so repair may swap thresholds.
+set repair_leakage_limit 10
+set repair_vt_swap 1
+set repair_setup_margin 0

@@ -1,0 +1,50 @@
+set level $::env(FLOW_LEVEL)
+set platform $::env(PLATFORM_DIR)
+set stage_dir $::env(FLOW_STAGE_DIR)
+set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_DIR)/$level.cfg.tcl
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_views [split [string trim $::env(FLOW_MACRO_VIEWS)]]
+foreach view $macro_views {
+  if {[file extension $view] eq ".lef"} {
+    read_lef $view
+  }
+}
+
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+}
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
+}
+foreach view $macro_views {
+  if {[file extension $view] eq ".lib"} {
+    read_liberty $view
+  }
+}
+
+# DESIGN
+set design_input $::env(FLOW_INPUT)
+if {[file extension $design_input] eq ".v"} {
+  read_verilog $design_input
+  link_design $level
+} else {
+  read_db $design_input
+}
+
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+if {[info exists extra_layer_rc]} {
+  foreach {layer resistance} $extra_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG* SDF*}
