@@ -2,7 +2,7 @@
 package bms_pkg;
 
   // SIZING
-  localparam int HYPOTHESES = 16;                          // IDs tested in one pass
+  localparam int HYPOTHESES = 12;                          // IDs tested in one pass
   localparam int IDS = 1024;
   localparam int PASSES = (IDS + HYPOTHESES - 1) / HYPOTHESES;
   localparam int LANES = 8;
