@@ -19,6 +19,10 @@ module bms_cordic (
   logic signed [47:0] x;
   logic signed [47:0] y;
   logic [3:0]         iteration;
+  logic               add_phase;                           // second cycle of a micro-rotation
+  logic signed [31:0] x_shifted_q;
+  logic signed [31:0] y_shifted_q;
+  logic               y_negative_q;
   logic               in_range;
   logic signed [31:0] x_word;
   logic signed [31:0] y_word;
@@ -59,14 +63,17 @@ module bms_cordic (
   assign y_word = y[31:0];
   assign x_shifted = x_word >>> iteration;
   assign y_shifted = y_word >>> iteration;
-  assign x_next = y_word[31] ? x_word - y_shifted : x_word + y_shifted;
-  assign y_next = y_word[31] ? y_word + x_shifted : y_word - x_shifted;
+  // Each micro-rotation takes two cycles: the shifted operands are registered
+  // first, because the barrel shift and the 32-bit add do not fit one period.
+  assign x_next = y_negative_q ? x_word - y_shifted_q : x_word + y_shifted_q;
+  assign y_next = y_negative_q ? y_word + x_shifted_q : y_word - x_shifted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= IDLE;
       done <= 1'b0;
       iteration <= '0;
+      add_phase <= 1'b0;
     end else begin
       done <= 1'b0;
       case (step)
@@ -79,11 +86,15 @@ module bms_cordic (
           if (in_range) begin
             step <= ROTATE;
             iteration <= '0;
+            add_phase <= 1'b0;
           end
         end
         ROTATE: begin
-          iteration <= iteration + 4'd1;
-          if (iteration == 4'd15) begin
+          add_phase <= !add_phase;
+          if (add_phase) begin
+            iteration <= iteration + 4'd1;
+          end
+          if (add_phase && iteration == 4'd15) begin
             step <= IDLE;
             done <= 1'b1;
           end
@@ -102,10 +113,14 @@ module bms_cordic (
     end else if (step == NORMALIZE && !in_range) begin
       x <= x >>> 1;
       y <= y >>> 1;
+    end else if (step == ROTATE && !add_phase) begin
+      x_shifted_q <= x_shifted;
+      y_shifted_q <= y_shifted;
+      y_negative_q <= y_word[31];
     end else if (step == ROTATE) begin
       x <= 48'(x_next);
       y <= 48'(y_next);
-      angle <= y_word[31] ? angle - arctangent : angle + arctangent;
+      angle <= y_negative_q ? angle - arctangent : angle + arctangent;
     end
   end
 

@@ -35,6 +35,13 @@ module bms_lane (
   // Scan chains are stitched in layout.
   assign scan_out = '0;
 
+  // BOUNDARY RESET REGISTER
+  logic lane_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    lane_rst_n <= rst_n;
+  end
+
   // CONFIGURATION
   logic         arm;
   logic         sweep_start;
@@ -56,7 +63,7 @@ module bms_lane (
 
   bms_lane_regs u_regs (
     .clk                  (clk_core),
-    .rst_n                (rst_n),
+    .rst_n                (lane_rst_n),
     .scan_en              (scan_en),
     .cfg_valid            (cfg_valid),
     .cfg_addr             (cfg_addr),
@@ -104,7 +111,7 @@ module bms_lane (
 
   bms_lane_ctrl u_ctrl (
     .clk                  (clk_core),
-    .rst_n                (rst_n),
+    .rst_n                (lane_rst_n),
     .arm                  (arm),
     .sweep_start          (sweep_start),
     .estimate_start       (estimate_start),
@@ -149,7 +156,7 @@ module bms_lane (
 
   bms_seed_unit u_seed_unit (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (lane_rst_n),
     .scan_en       (scan_en),
     .arm           (arm),
     .sequence_a    (sequence_a),
@@ -277,7 +284,7 @@ module bms_lane (
   // OUTPUTS
   bms_lane_out u_out (
     .clk              (clk_core),
-    .rst_n            (rst_n),
+    .rst_n            (lane_rst_n),
     .pass_end         (pass_end),
     .last_pass_end    (last_pass_end),
     .energy           (energy_chain[0]),

@@ -98,6 +98,9 @@ module bms_meas_engine
   logic [2:0]         product_sum;
   logic               product_subtract;
   logic [SUMS-1:0][47:0] sums;
+  logic [47:0]        sum_selected;
+  logic [7:0]         slot_count;
+  logic [7:0]         partner_count;
   logic signed [47:0] sum_next;
 
   // RESULTS
@@ -137,6 +140,10 @@ module bms_meas_engine
   assign last_estimate = index == estimates - 8'd1;
 
   // SEQUENCE
+  // SLOT COUNTS
+  assign slot_count = slot < 4'd12 ? count[slot] : 8'd0;
+  assign partner_count = partner < 4'd12 ? count[partner] : 8'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= IDLE;
@@ -167,18 +174,18 @@ module bms_meas_engine
             measured_slot <= slot;
             partner_slot <= partner;
             measured_trs <= trs;
-            estimates <= count[slot];
+            estimates <= slot_count;
             if (!trs) begin
               cross_estimates <= 8'd0;
-            end else if (count[partner] < count[slot]) begin
-              cross_estimates <= count[partner];
+            end else if (partner_count < slot_count) begin
+              cross_estimates <= partner_count;
             end else begin
-              cross_estimates <= count[slot];
+              cross_estimates <= slot_count;
             end
             antenna <= 1'b0;
             index <= '0;
             reading_partner <= 1'b0;
-            step <= count[slot] == 0 ? DRAIN : READ;
+            step <= slot_count == 0 ? DRAIN : READ;
           end
         end
 
@@ -412,8 +419,9 @@ module bms_meas_engine
   end
 
   // ACCUMULATE
-  assign sum_next = product_subtract ? sums[product_sum] - 48'(product)
-                                     : sums[product_sum] + 48'(product);
+  assign sum_selected = product_sum < 3'(SUMS) ? sums[product_sum] : '0;
+  assign sum_next = product_subtract ? sum_selected - 48'(product)
+                                     : sum_selected + 48'(product);
 
   for (genvar s = 0; s < SUMS; s++) begin : g_sum
     logic sum_gclk;
