@@ -1,0 +1,69 @@
+include = "signoff/bms_top.limits.toml"
+design = "designs/bms_top.json"
+patience = 3
+
+[files]
+synth = "build/bms_top/synth/bms_top.v"
+def = "build/bms_top/final/bms_top.def"
+gds = "build/bms_top/final/bms_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bms_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bms_top.shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "bms_lane"
+lef = "build/bms_lane/final/bms_lane.lef"
+gds = "build/bms_lane/final/bms_lane.gds"
+lib = { slow = "build/bms_lane/final/bms_lane_SS.lib", typical = "build/bms_lane/final/bms_lane_TT.lib", fast = "build/bms_lane/final/bms_lane_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains by placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by the two-flop synchronizer of its own domain"
