@@ -375,7 +375,7 @@ Shared resources
 * Hypothesis buffer. Pass energies of both lanes of a carrier are added one
   word (four IDs) at a time. When both lanes offer a word in one cycle,
   lane 2C goes first. Additions commute, so the order changes no metric.
-  Each lane has a queue of 8 words. Clear and peak scan are refused while
+  Each lane stages three pass energies and queues one word, which is enough because a lane completes at most one word every four cycles and a read-modify-write holds the SRAM for two. Clear and peak scan are refused while
   either lane sweeps, and sweeps are refused while a clear or a scan of the
   carrier is pending or running.
 * Estimate store. One estimate runs at a time. The estimate of slot r is
