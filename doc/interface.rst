@@ -223,7 +223,9 @@ Lane L (0 to 7) has its registers at 0x0100 + 0x40 L.
      - CMD
      - [0] clears bits 11 to 14 of ``LANE_STATUS``
 
-Bits 4 to 7 of ``LANE_STATUS`` are the lane's own, cleared by its next arm.
+Bits 4 to 7 of ``LANE_STATUS`` are the lane's own. All four clear at the
+next arm, and the sweep done and estimate done bits also clear at the next
+accepted start of their kind.
 Bits 11 to 14 are sticky until ``LANE_CLEAR``.
 
 Carrier registers

@@ -389,8 +389,10 @@ module bms_cfg_stage
   arm_release_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (router_arm & router_release) == '0);
 
+  // The register file is in reset while div2 is down, so the acknowledgement
+  // may follow the request in any phase then.
   acknowledge_on_even: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    acknowledge_toggle != $past(acknowledge_toggle) |-> !$past(phase_odd));
+    acknowledge_toggle != $past(acknowledge_toggle) && $past(div2_up) |-> !$past(phase_odd));
 
   sync_before_requests: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sync_issue && request_busy));

@@ -219,6 +219,7 @@ module bms_lane_ctrl #(
       // pass 0, which can outlast the last pass energies when few IDs are left for the last pass.
       if (sweep_start) begin
         sweeping <= 1'b1;
+        sweep_done <= 1'b0;
         sweep_reported_seen <= 1'b0;
       end
       if (sweep_reported) begin
@@ -231,6 +232,7 @@ module bms_lane_ctrl #(
 
       if (estimate_start) begin
         estimating <= 1'b1;
+        estimate_done <= 1'b0;
         estimate_reported_seen <= 1'b0;
       end
       if (estimate_reported) begin
