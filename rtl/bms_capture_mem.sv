@@ -1,6 +1,7 @@
 // Capture memory of one lane, written by the router and read by the lane.
 module bms_capture_mem (
   input  logic        clk,
+  input  logic        rst_n,                               // assertion qualifier only
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -19,6 +20,6 @@ module bms_capture_mem (
   );
 
   // The capture states keep the two sides apart, so a collision is a design error.
-  assert property (@(posedge clk) !(wr_en === 1'b1 && rd_en === 1'b1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_en && rd_en));
 
 endmodule

@@ -237,7 +237,8 @@ module bms_cfg_stage
   // COMMAND DECISIONS
   // A write that sets more than one of arm, sweep and release, or both clear
   // and scan, is refused whole, since no order between them is defined.
-  assign lane_single = $onehot({request_code[3], request_code[1], request_code[0]});
+  assign lane_single = (request_code[3] ^ request_code[1] ^ request_code[0])
+                     && !(request_code[3] && request_code[1] && request_code[0]);
   assign arm_accept = request_start && request_lane_command && lane_single && request_code[0] && arm_allowed;
   assign sweep_accept = request_start && request_lane_command && lane_single && request_code[1] && sweep_allowed;
   assign release_accept = request_start && request_lane_command && lane_single && request_code[3] && release_allowed;

@@ -189,7 +189,7 @@ module bms_est_store
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(store[antenna] && full[antenna][fill[antenna]]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store[antenna] && full[antenna][fill[antenna]]));
   end
 
   // WRITE SELECT
@@ -309,7 +309,7 @@ module bms_est_store
     .rdata(sram_rdata[3])
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_req && read_wait));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_req && read_wait));
 
 endmodule

@@ -179,10 +179,10 @@ module bms_hyp_accum
     assign sweep_passes[lane] = passes_value;
     assign sweep_cycles[lane] = cycles_value;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(word_push[lane] && !held_load[lane]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_push[lane] && !held_load[lane]));
 
     // The lane sends no ID above 1,023, so a wrapped counter would alias IDs 0 onwards.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      !(nrg_valid[lane] && !passes_load[lane] && !cycles_load[lane] && id_count[lane][10]));
   end
 
@@ -298,8 +298,8 @@ module bms_hyp_accum
   );
 
   // The peak detector waits for busy to fall, so a scan read never meets accumulation.
-  assert property (@(posedge clk) disable iff (!rst_n) !(scan_req && busy));
-  assert property (@(posedge clk) disable iff (!rst_n) !(scan_read && (writing || issue || zeroing)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(writing && zeroing));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(scan_req && busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(scan_read && (writing || issue || zeroing)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writing && zeroing));
 
 endmodule

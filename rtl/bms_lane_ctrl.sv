@@ -261,6 +261,6 @@ module bms_lane_ctrl #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) (sweep_start || estimate_start) |-> armed && !issuing);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (sweep_start || estimate_start) |-> armed && !issuing);
 
 endmodule

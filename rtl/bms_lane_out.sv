@@ -106,8 +106,8 @@ module bms_lane_out #(
   assign estimate_reported = estimate_valid && estimate_last;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) pass_end |-> !sending && summary == 2'd0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_end |-> !sending && summary == 2'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    nrg_valid && final_pass && nrg_index < 5'(HYPOTHESES)
                    |-> nrg_index < 5'(LAST_PASS_ENERGIES));
 

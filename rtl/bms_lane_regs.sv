@@ -221,6 +221,6 @@ module bms_lane_regs #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) cfg_valid |=> !cfg_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_valid |=> !cfg_valid);
 
 endmodule

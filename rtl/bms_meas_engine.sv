@@ -549,6 +549,6 @@ module bms_meas_engine
                      sinr, noise,
                      4'd2, measured_slot, estimates, 15'd0, measured_trs, rsrp};
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && busy));
 
 endmodule

@@ -224,7 +224,7 @@ module bms_peak_detect
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_valid[carrier] && running && data_ready));
-  assert property (@(posedge clk) disable iff (!rst_n) (scan_start & pending) == 0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_valid[carrier] && running && data_ready));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (scan_start & pending) == 0);
 
 endmodule

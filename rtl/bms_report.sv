@@ -151,6 +151,6 @@ module bms_report (
   assign m_axis_tkeep = 8'hFF;
   assign m_axis_tvalid = buffer_valid;
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(pop && fifo_count == 0));
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(pop && fifo_count == 0));
 
 endmodule

@@ -282,10 +282,10 @@ module bms_router
     end
 
     // CHECKS
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       arm[l] |-> state[l] == FREE);
 
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       state[l] == CAPTURING |-> count <= last_index);
   end
 

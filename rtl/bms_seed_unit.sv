@@ -254,6 +254,6 @@ module bms_seed_unit #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) seeds_taken |-> state == IDLE || state == HOLD);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) seeds_taken |-> state == IDLE || state == HOLD);
 
 endmodule

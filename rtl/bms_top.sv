@@ -198,6 +198,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_0 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[0]),
     .wr_addr(mem_waddr[0]),
     .wr_data(mem_wdata[0]),
@@ -230,6 +231,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_1 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[1]),
     .wr_addr(mem_waddr[1]),
     .wr_data(mem_wdata[1]),
@@ -262,6 +264,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_2 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[2]),
     .wr_addr(mem_waddr[2]),
     .wr_data(mem_wdata[2]),
@@ -294,6 +297,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_3 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[3]),
     .wr_addr(mem_waddr[3]),
     .wr_data(mem_wdata[3]),
@@ -326,6 +330,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_4 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[4]),
     .wr_addr(mem_waddr[4]),
     .wr_data(mem_wdata[4]),
@@ -358,6 +363,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_5 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[5]),
     .wr_addr(mem_waddr[5]),
     .wr_data(mem_wdata[5]),
@@ -390,6 +396,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_6 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[6]),
     .wr_addr(mem_waddr[6]),
     .wr_data(mem_wdata[6]),
@@ -422,6 +429,7 @@ module bms_top
 
   bms_capture_mem u_capture_mem_7 (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .wr_en(mem_we[7]),
     .wr_addr(mem_waddr[7]),
     .wr_data(mem_wdata[7]),
