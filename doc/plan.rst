@@ -315,21 +315,24 @@ dividers are bypassed and all three trees carry ``scan_clk``.
 Floorplan
 ---------
 
-The lane holds about 3,700 um2 of cells. At 58% utilization and an aspect
-of 1.5:1 this gives 6,400 um2, drawn 98 x 65 um, with all pins on the north
-edge. South-row lanes are placed R0 and north-row lanes MX, so every lane's
-pin edge faces the spine.
+The lane holds about 3,860 um2 of cells after synthesis at 12
+hypotheses, with its scan flops. At 58% utilization and an aspect of 1.5:1
+this gives 105.408 x 71.280 um, on the row and site grid so that every copy
+keeps its pins on track. All pins are on the north edge. South-row lanes are
+placed R0 and north-row lanes MX, so every lane's pin edge faces the spine.
 
-The top is 450 x 225 um (2:1). Two rows of four lanes leave a spine of
-95 um between them. Lanes in a row stand 10 um apart. The spine holds, west
-to east, the RE capture flops and router head at the west pins, then for
-each lane column a stack of two capture SRAMs (16.7 x 42 um each) with their
-pin edge toward the column, the hypothesis buffer of each carrier (16.7 x
-84 um) between its two lane columns, and the estimate SRAMs, measurement
-engine, peak detector and report logic in the centre. The AXI4-Lite and
-AXI4-Stream ports sit on the north edge above the channel between lanes 1
-and 2, the RE bus and ``clk_core`` on the west edge at spine height, and the
-scan ports on the south edge.
+The top follows from the lane. Four lanes and three channels of 9.94 um
+make the width, two lanes and a spine of 95.04 um the height, and edge
+margins of 11.66 um hold the die at 2:1: 475.2 x 237.6 um. The spine
+holds, west to east, the RE capture flops and router head at the west
+pins, then for each lane column a stack of two capture SRAMs (16.7 x 42 um
+each) with their pin edge toward the column, the hypothesis buffer of each
+carrier (16.7 x 84 um) between its two lane columns with its pins facing
+east, and the estimate SRAMs, measurement engine, peak detector and report
+logic in the centre. The AXI4-Lite and AXI4-Stream ports sit on the north
+edge above the channel between lanes 1 and 2, the RE bus and ``clk_core``
+on the west edge at spine height, and the scan ports on the south edge,
+each lane column's chains in the channel west of it.
 
 Power uses M8 and M9 meshes over the whole die and M7 straps down to the
 lanes' M6 pins. The static IR-drop limit of 3% is shared as 2.5% at the top

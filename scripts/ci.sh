@@ -1,0 +1,47 @@
+#!/bin/bash
+# Runs every CI step, prints each verdict, and ends with the pass and fail counts.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+  grep -h "^SIGNOFF \|^FIGURE \|^figures:\| passed\|survivor" "$log" | tail -n 8 | sed 's/^/    /'
+}
+
+# REFERENCE MODEL
+step model python3 -m pytest -q tests/test_model.py
+
+# TESTBENCH IN FOUR STATES
+step bench_four_state make -f tools/bench.mk bench-sim
+
+# SIGN-OFF, FUNCTION
+step lock signoff lock
+step top_function signoff run signoff/bms_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_function
+step lane_function signoff run signoff/bms_lane.toml --only lock,design,bench -j 8 --out build/ci/signoff_lane_function
+
+# FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE
+step lane_flow make ci-flow
+
+# PLACEMENT OF BOTH LEVELS AND THEIR FLOORPLAN CHECKS
+step placement make lane-place top-place
+
+# SIGN-OFF, CONSTRAINTS BEFORE ROUTING
+step lane_early signoff run signoff/bms_lane.toml --early build/bms_lane/place/bms_lane.def -j 8 --out build/ci/signoff_lane_early
+step top_early signoff run signoff/bms_top.toml --early build/bms_top/place/bms_top.def -j 8 --out build/ci/signoff_top_early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
