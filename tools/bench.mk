@@ -8,7 +8,7 @@ BENCH_SOURCES := rtl/bms_pkg.sv $(filter-out rtl/bms_pkg.sv,$(sort $(wildcard rt
                  $(sort $(wildcard tb/models/*.sv)) tb/bms_top_tb.sv
 BENCH_CASES := $(wildcard tests/cases/*.hex)
 
-.PHONY: bench-verilator bench-poppy
+.PHONY: bench-verilator bench-sim
 
 # VERILATOR
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES)
@@ -31,7 +31,7 @@ $(BENCH_DIR)/poppy/sources.f: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/poppy
 	printf "%s\n" $(BENCH_SOURCES) > $@
 
-bench-poppy: $(BENCH_DIR)/poppy/sources.f $(BENCH_CASES)
+bench-sim: $(BENCH_DIR)/poppy/sources.f $(BENCH_CASES)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/poppy_$$run.log; start=$$(date +%s.%N); \
 	  poppy sim -f $(BENCH_DIR)/poppy/sources.f --top $(BENCH_TOP) --cache $(BENCH_DIR)/poppy/cache \
