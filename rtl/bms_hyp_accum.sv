@@ -39,26 +39,33 @@ module bms_hyp_accum
   logic [1:0]             cycles_load;
 
   // HELD WORDS
-  // Each lane holds one complete word besides its three staged energies. A lane completes a
-  // word at most every fourth cycle and a read-modify-write holds the port for two. A new word
-  // waits for at most one word of the other lane, so it is written by the fourth edge after
-  // it completes, the first edge at which the same lane can load its next word.
+  // Each lane holds one complete word besides its three staged energies, and the read of a word
+  // frees its entry. A lane completes a word at most every fourth cycle and a read can start on
+  // every second edge. A new word waits for at most one write edge and one word of the other
+  // lane, so it is read by the fourth edge after it completes, the first edge at which the same
+  // lane can load its next word.
   logic [1:0][127:0]      held_data;
   logic [1:0][7:0]        held_addr;
-  logic [1:0]             held;                            // word not yet written
+  logic [1:0]             held;                            // word not yet read
   logic [1:0]             held_load;
-  logic [1:0]             waiting;                         // held word not yet read
-  logic [1:0]             write_done;
+  logic [1:0]             taken;
 
   // READ-MODIFY-WRITE
+  logic                   read_slot;
   logic                   issue;
   logic                   issue_lane;
+  logic                   fetched;                         // read data on the macro output
+  logic                   adding;
   logic                   writing;
-  logic                   write_lane;
-  logic                   port_lane;
+  logic                   forward;
+  logic [7:0]             fetch_addr;
+  logic [7:0]             write_addr;
   logic [127:0]           addend;
+  logic [127:0]           word;                            // read data, then its sum
   logic [127:0]           sum_word;
   logic [3:0]             sum_clipped;
+  logic                   addend_gclk;
+  logic                   word_gclk;
 
   // PEAK SCAN
   logic                   scan_read;
@@ -67,6 +74,7 @@ module bms_hyp_accum
   // CLEAR
   logic                   clear_wait;
   logic                   zeroing;
+  logic                   zero_start;
   logic [7:0]             zero_addr;
   logic                   drained;
 
@@ -116,9 +124,8 @@ module bms_hyp_accum
     end
 
     // held word
-    assign write_done[lane] = writing && write_lane == lane;
-    assign held_load[lane] = word_push[lane] && (!held[lane] || write_done[lane]);
-    assign waiting[lane] = held[lane] && !write_done[lane];
+    assign taken[lane] = issue && issue_lane == lane;
+    assign held_load[lane] = word_push[lane] && (!held[lane] || taken[lane]);
 
     bms_clock_gate u_held_gate (
       .clk(clk),
@@ -137,7 +144,7 @@ module bms_hyp_accum
         held[lane] <= 1'b0;
       end else if (held_load[lane]) begin
         held[lane] <= 1'b1;
-      end else if (write_done[lane]) begin
+      end else if (taken[lane]) begin
         held[lane] <= 1'b0;
       end
     end
@@ -187,30 +194,73 @@ module bms_hyp_accum
   end
 
   // ISSUE
-  // Every word is read and written back on two adjacent edges, so a later read of the same
-  // word always finds the earlier sum and nothing is forwarded.
-  assign issue = !writing && !zeroing && waiting != 0;
-  assign issue_lane = !waiting[0];
+  // A word is read at the end of a read_slot cycle, registered at the next edge, summed at the
+  // one after and written at the third, so reads and writes take alternate edges. The macro
+  // output and the adder are kept in separate cycles because together they miss the clock at
+  // the slow corner.
+  assign issue = read_slot && !zeroing && held != 0;
+  assign issue_lane = !held[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_slot <= 1'b1;
+      fetched <= 1'b0;
+      adding <= 1'b0;
       writing <= 1'b0;
     end else begin
-      writing <= issue;
+      read_slot <= !read_slot;
+      fetched <= issue;
+      adding <= fetched;
+      writing <= adding;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_lane <= issue_lane;
+  // addend and address
+  bms_clock_gate u_addend_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gclk(addend_gclk)
+  );
+
+  always_ff @(posedge addend_gclk) begin
+    addend <= held_data[issue_lane];
+    fetch_addr <= held_addr[issue_lane];
   end
 
-  // ADD
-  assign addend = held_data[write_lane];
+  always_ff @(posedge clk) begin
+    if (adding) begin
+      write_addr <= fetch_addr;
+    end
+  end
+
+  // READ DATA AND SUM
+  // A read two edges after the previous one comes before that word is written back. When both
+  // address the same word, the register keeps the previous sum instead of the stale read data.
+  // The register is also zeroed ahead of a clear, so the write data needs no gating.
+  assign forward = writing && write_addr == fetch_addr;
+
+  bms_clock_gate u_word_gate (
+    .clk(clk),
+    .enable((fetched && !forward) || adding || zero_start),
+    .test_enable(scan_en),
+    .gclk(word_gclk)
+  );
+
+  always_ff @(posedge word_gclk) begin
+    if (zero_start) begin
+      word <= '0;
+    end else if (adding) begin
+      word <= sum_word;
+    end else begin
+      word <= sram_rdata;
+    end
+  end
 
   for (genvar j = 0; j < 4; j++) begin : g_metric
     logic [32:0] total;
 
-    assign total = {1'b0, sram_rdata[32*j +: 32]} + {1'b0, addend[32*j +: 32]};
+    assign total = {1'b0, word[32*j +: 32]} + {1'b0, addend[32*j +: 32]};
     assign sum_word[32*j +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
     assign sum_clipped[j] = total[32];
   end
@@ -240,7 +290,7 @@ module bms_hyp_accum
       saturated <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      if (writing && sum_clipped != 0) begin
+      if (adding && sum_clipped != 0) begin
         saturated <= 1'b1;
       end
       if ((word_push & ~held_load) != 0) begin
@@ -250,7 +300,8 @@ module bms_hyp_accum
   end
 
   // CLEAR
-  assign drained = held == 0;
+  assign drained = held == 0 && !fetched && !adding && !writing;
+  assign zero_start = clear_wait && drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,11 +311,11 @@ module bms_hyp_accum
     end else begin
       if (clear && !zeroing) begin
         clear_wait <= 1'b1;
-      end else if (clear_wait && drained) begin
+      end else if (zero_start) begin
         clear_wait <= 1'b0;
       end
 
-      if (clear_wait && drained) begin
+      if (zero_start) begin
         zeroing <= 1'b1;
       end else if (zero_addr == 8'hFF) begin
         zeroing <= 1'b0;
@@ -280,13 +331,14 @@ module bms_hyp_accum
   assign busy = clearing || !drained || id_count[0][1:0] != 0 || id_count[1][1:0] != 0;
 
   // SRAM PORT
-  assign port_lane = writing ? write_lane : issue_lane;
   assign sram_ce = zeroing || writing || issue || scan_read;
   assign sram_we = zeroing || writing;
+  // The read address is the default choice, which keeps the request logic off the address pins.
   assign sram_addr = zeroing ? zero_addr
-                   : (writing || issue) ? held_addr[port_lane]
-                   : scan_read_addr;
-  assign sram_wdata = zeroing ? '0 : sum_word;
+                   : scan_read ? scan_read_addr
+                   : writing ? write_addr
+                   : held_addr[issue_lane];
+  assign sram_wdata = word;
 
   bms_sram_256x128 u_hyp_sram (
     .clk(clk),
@@ -300,6 +352,6 @@ module bms_hyp_accum
   // The peak detector waits for busy to fall, so a scan read never meets accumulation.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(scan_req && busy));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(scan_read && (writing || issue || zeroing)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writing && zeroing));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writing && (issue || zeroing)));
 
 endmodule
