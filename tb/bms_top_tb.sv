@@ -125,6 +125,7 @@ module bms_top_tb;
   bit finishing = 1'b0;
 
   realtime period_ns = 0.8138;
+  bit core_clock_held = 1'b0;
   int unsigned core_cycle = 0;
   logic [1:0] bench_phase = 2'd0;
   logic [1:0] last_phase = 2'd0;
@@ -165,6 +166,7 @@ module bms_top_tb;
     high_time = period_ns / 2.0;
     forever begin
       #(period_ns - high_time);
+      while (core_clock_held) #(period_ns);
       clk_core = 1'b1;
       #(high_time);
       clk_core = 1'b0;
@@ -537,6 +539,45 @@ module bms_top_tb;
     end
   end
 
+  // SCAN MODE
+  localparam realtime SCAN_PERIOD_NS = 10.0;
+  localparam logic [63:0] EMPTY_SCAN_CARRIER_3 = 64'h3300_0000_FFFF_FFFF;
+  bit scan_wanted = 1'b0;
+  bit scan_over = 1'b0;
+
+  task automatic scan_clock_cycles(input int count);
+    repeat (count) begin
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b0;
+    end
+  endtask
+
+  // The core clock stops low before scan_mode rises, so no tree sees a runt edge at the switch.
+  initial begin : scan_sequence
+    do @(core_drive_ev); while (!scan_wanted);
+    core_clock_held = 1'b1;
+    #(4.0 * period_ns);
+    scan_mode = 1'b1;
+    #(SCAN_PERIOD_NS);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== EMPTY_SCAN_CARRIER_3)
+      fail($sformatf("scan mode: stream shows %b %h, not the held end-of-scan beat", m_axis_tvalid, m_axis_tdata));
+    if (s_axil_awready !== 1'b1 || s_axil_arready !== 1'b1) fail("scan mode: AXI4-Lite not ready while idle");
+
+    // beat held over scan clocks
+    scan_clock_cycles(4);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== EMPTY_SCAN_CARRIER_3)
+      fail("scan mode: stream beat changed before it was taken");
+
+    // resets straight from the pins
+    rst_div2_n = 1'b0;
+    rst_div4_n = 1'b0;
+    scan_clock_cycles(2);
+    if (m_axis_tvalid !== 1'b0) fail("scan mode: tvalid still high after rst_div4_n and two scan_clk edges");
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+      fail("scan mode: AXI4-Lite ready still high after rst_div2_n and two scan_clk edges");
+    scan_over = 1'b1;
+  end
+
   // LANE OPERATIONS
   int unsigned arm_cycle [8];
   int armed_re_count [8];
@@ -569,6 +610,9 @@ module bms_top_tb;
   // The steps are class methods, which Verilator compiles once each, where it would inline a
   // module task at every call site. They drive no dut pin directly.
   class Steps;
+
+    logic [31:0] measured_config [$];
+    logic [63:0] measured_record [$];
 
     task core_cycles(input int count);
       repeat (count) @(core_drive_ev);
@@ -943,6 +987,26 @@ module bms_top_tb;
       pop_meas_record(record, 20000);
       check_measurement(record, expected, $sformatf("measurement %h", config_word));
       read_check(IRQ_STATUS_ADDR, 32'h200, 32'h200, "measurement done");
+      measured_config.push_back(config_word);
+      foreach (expected[k]) measured_record.push_back(expected[k]);
+    endtask
+
+    // Alternates two earlier measurements, the gap before each pair of starts one div2 cycle longer
+    // than before, so that the starts meet every phase of the engine's internal sequencing.
+    task alternate_measurements(input int first, input int second, input int rounds);
+      logic [63:0] expected [3];
+      logic [191:0] record;
+      int which;
+      for (int k = 0; k < rounds; k++) begin
+        which = k % 2 == 0 ? first : second;
+        foreach (expected[j]) expected[j] = measured_record[3 * which + j];
+        write_reg(MEAS_CFG_ADDR, measured_config[which]);
+        div2_cycles(k / 2);
+        command(MEAS_CMD_ADDR, 32'h1);
+        pop_meas_record(record, 20000);
+        check_measurement(record, expected, $sformatf("measurement %h, round %0d", measured_config[which], k));
+      end
+      read_check(MEAS_STATUS_ADDR, 32'h7, 32'h2, "alternated measurements done and accepted");
     endtask
 
     // Every queued record must have been checked by the end of a run.
@@ -1312,6 +1376,10 @@ module bms_top_tb;
 
       for (int k = 0; k < 5; k++) measure();
       read_check(MEAS_STATUS_ADDR, 32'h4, 32'h0, "measurement refusal cleared");
+
+      // starts in every phase
+      alternate_measurements(2, 1, 64);                      // slots 8 and 4, the shortest
+
       command(lane_addr(7, LANE_CMD), RELEASE);
       lane_state(7, 2'd0, "release");
       write_reg(EST_CFG_ADDR, {4'd0, 4'd10, 8'd3, 16'd640});
@@ -1897,6 +1965,22 @@ module bms_top_tb;
       scan_carrier(0);
       expect_mark();
       check_no_records("div_sync");
+      run_scan_mode();
+    endtask
+
+    // SCAN MODE
+    // The run ends in scan mode, since the clocks and resets do not come back from it in phase.
+    task run_scan_mode();
+      int unsigned limit;
+      read_check(carrier_addr(3, THRESHOLD), '1, '1, "threshold of carrier 3 at its reset value");
+      clear_carrier(3);
+      tready_mode = READY_LOW;
+      command(carrier_addr(3, CARRIER_CMD), PEAK_SCAN);
+      limit = core_cycle + 4000;
+      while (m_axis_tvalid !== 1'b1 && core_cycle < limit) @(core_sample_ev);
+      if (m_axis_tvalid !== 1'b1) fail("end-of-scan beat of carrier 3 not offered");
+      scan_wanted = 1'b1;
+      while (!scan_over) #(SCAN_PERIOD_NS);
     endtask
 
   endclass
