@@ -30,7 +30,7 @@ step bench_four_state make -f tools/bench.mk bench-sim
 
 # SIGN-OFF, FUNCTION
 step lock signoff lock
-step top_function signoff run signoff/bms_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_function
+step top_function signoff run signoff/bms_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 step lane_function signoff run signoff/bms_lane.toml --only lock,design,bench -j 8 --out build/ci/signoff_lane_function
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE
