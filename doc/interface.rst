@@ -116,7 +116,11 @@ Register map
 All registers are 32 bits wide at byte addresses. Reads of unlisted
 addresses return 0 with OKAY, and writes to them have no effect. RO fields
 ignore writes. Fields marked W1C clear where a 1 is written. Command
-registers (CMD) read as 0.
+registers (CMD) read as 0. Write strobes select the bytes written in RW
+registers, and a command or W1C bit acts only where its byte strobe is set.
+A command write with more than one of the lane's arm, start sweep and
+release bits, or with both clear and peak scan of a carrier, is refused
+whole.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -182,7 +186,7 @@ Lane L (0 to 7) has its registers at 0x0100 + 0x40 L.
    * - 0x08
      - ``SUBCARRIER``
      - RW
-     - [11:0] first subcarrier ``sc_first``, [19:16] comb step
+     - [11:0] first subcarrier ``sc_first`` (reset 0), [19:16] comb step
        ``comb`` (1 to 12, 0 reads as 1; reset 1)
    * - 0x0C
      - ``RE_COUNT``
@@ -279,7 +283,8 @@ Estimation and measurement registers
      - RO
      - [0] busy, [1] done (sticky until the next start), [2] refused
        (sticky until the next accepted start), [3] overflow (more than
-       140 estimates), [15:8] estimates per antenna n of the last estimate
+       140 estimates), [15:8] estimates per antenna n of the last estimate,
+       at most 140
    * - 0x0610
      - ``MEAS_CFG``
      - RW
