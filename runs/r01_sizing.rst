@@ -23,3 +23,10 @@ r03). That is the value nearest 24,000 within the accepted range of 12 to
 We did not cut function to reach 24,000: the per-correlator cost is
 dominated by the 26-bit coherent sums, the squarer and the 32-bit pass
 energy, which the specification fixes.
+
+With the parameter set, the lane is still 17% over its estimate (28,114
+against 24,000 cells) and the top logic 83% over (29,298 against 16,000,
+8,965 of them registers). The top's largest parts are the four metric
+accumulators, the register block with its lane configuration stage, the
+measurement engine and the report FIFO; no function was cut or padded to
+move these figures.
