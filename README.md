@@ -50,7 +50,8 @@ Closed:
 - Self-checking top-level testbench (`tb/`) with eleven runs from vectors
   that the model writes (`tests/gen_cases.py`, `tests/cases/`); all pass on
   the RTL in both simulators. Sign-off's `design` and `bench` checks pass on
-  both levels, and `mutants` passes at the top with four survivors.
+  both levels, `coverage` reaches 99.2% of lines and 97.1% of branches, and `mutants`
+  passes at the top with two survivors.
 - Constraints for both levels and modes (`constraints/`), sign-off
   configurations (`signoff/`), and the flow through detailed placement for
   both levels (`Makefile`, `flow/`), with scan chains stitched by location
@@ -60,11 +61,14 @@ Open:
 
 - The top misses 813.8 ps at placement by 146.6 ps on the metric
   accumulator's read-modify-write (run r03); its fix is the next step.
-- Mutant survivors without a better test yet: the divider start
-  (`bms_divider.sv:34`), the scan clock input of the clock muxes (no bench run
-  uses scan mode), a redundant reset term in the configuration stage
-  (`bms_cfg_stage.sv:187`) and the peak detector's read-valid select
-  (`bms_peak_detect.sv:76`).
+- Two mutant survivors that no check written from the specification can
+  catch (29 of 30 and 18 of 20 caught). A reset term in the configuration
+  stage (`bms_cfg_stage.sv:187`) is redundant except in the first cycle of a
+  core reset, where it delays an acknowledgement by one core cycle, and the
+  interface leaves that cycle open. A wrong read-valid select in the peak
+  detector (`bms_peak_detect.sv:76`) only delays each word of a scan of
+  carrier 0 or 1 by one cycle with the same data, and the interface states
+  no scan duration.
 - Clock trees, routing, GDS, the lane's views from a routed lane, flat
   timing, the clock report, the scan shift simulation and the whole sign-off
   run of each level. `signoff/pending` lists every check that cannot pass
