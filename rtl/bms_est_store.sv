@@ -48,6 +48,14 @@ module bms_est_store
   logic [1:0]  close;
   logic [1:0]  dropped;
 
+  // CLOSED WORDS
+  // A closed word is marked full one cycle after its last estimate, so the
+  // intake decision and the word's address do not share one cycle.
+  logic [1:0]  closed;
+  logic [1:0]  closed_buffer;
+  logic [1:0]  closed_store;
+  logic [1:0][7:0] closed_count;
+
   // WORD BUFFERS
   // Two buffers per antenna let a word wait for the port while the next one fills.
   logic [1:0][1:0][3:0][31:0] buffer;
@@ -104,7 +112,7 @@ module bms_est_store
         carrier <= start_carrier;
         slot <= start_slot;
         overflow <= 1'b0;
-      end else if (busy && last_seen == 2'b11 && full == 0) begin
+      end else if (busy && last_seen == 2'b11 && full == 0 && closed == 0) begin
         busy <= 1'b0;
         done <= 1'b1;
         last_count <= estimate_count[0];
@@ -151,11 +159,25 @@ module bms_est_store
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (!rst_n || start) begin
+        closed[antenna] <= 1'b0;
+      end else begin
+        closed[antenna] <= close[antenna];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      closed_buffer[antenna] <= fill[antenna];
+      closed_store[antenna] <= store[antenna];
+      closed_count[antenna] <= estimate_count[antenna];
+    end
+
     for (genvar b = 0; b < 2; b++) begin : g_buffer
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           full[antenna][b] <= 1'b0;
-        end else if (close[antenna] && fill[antenna] == 1'(b)) begin
+        end else if (closed[antenna] && closed_buffer[antenna] == 1'(b)) begin
           full[antenna][b] <= 1'b1;
         end else if (write && write_antenna == 1'(antenna) && write_buffer == 1'(b)) begin
           full[antenna][b] <= 1'b0;
@@ -163,10 +185,10 @@ module bms_est_store
       end
 
       always_ff @(posedge clk) begin
-        if (close[antenna] && fill[antenna] == 1'(b)) begin
-          word_index[antenna][b] <= estimate_count[antenna][7:2];
-          last_field[antenna][b] <= store[antenna] ? estimate_count[antenna][1:0]
-                                                    : estimate_count[antenna][1:0] - 2'd1;
+        if (closed[antenna] && closed_buffer[antenna] == 1'(b)) begin
+          word_index[antenna][b] <= closed_count[antenna][7:2];
+          last_field[antenna][b] <= closed_store[antenna] ? closed_count[antenna][1:0]
+                                                          : closed_count[antenna][1:0] - 2'd1;
         end
       end
 
