@@ -25,8 +25,9 @@ step() {
 # REFERENCE MODEL
 step model python3 -m pytest -q tests/test_model.py
 
-# TESTBENCH IN FOUR STATES
+# TESTBENCH IN FOUR STATES, AND NO UNKNOWN CONTROL OUTPUT AFTER RESET
 step bench_four_state make -f tools/bench.mk bench-sim
+step reset_four_state make -f tools/checks.mk check-four-state
 
 # SIGN-OFF, FUNCTION
 step lock signoff lock
@@ -38,6 +39,9 @@ step lane_flow make ci-flow
 
 # PLACEMENT OF BOTH LEVELS AND THEIR FLOORPLAN CHECKS
 step placement make lane-place top-place
+
+# SCAN SHIFT THROUGH EVERY CHAIN OF THE PLACED NETLISTS
+step scan_shift make -f tools/checks.mk check-scan-shift
 
 # SIGN-OFF, CONSTRAINTS BEFORE ROUTING
 step lane_early signoff run signoff/bms_lane.toml --early build/bms_lane/place/bms_lane.def -j 8 --out build/ci/signoff_lane_early
