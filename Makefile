@@ -1,5 +1,6 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
+PYTHON_EXE ?= python3
 THREADS := 8
 
 include tools/tools.mk
@@ -10,6 +11,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_CHECKS ?= fatal
 
 .PHONY: all FORCE
+.DELETE_ON_ERROR:
 all: top-place
 
 # SOURCES
@@ -23,7 +25,7 @@ SDC_bms_top ?= constraints/bms_top.func.sdc
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 LANE_CORNERS := SS TT FF
-LANE_VIEWS := $(BUILD)/bms_lane/abstract/bms_lane.lef $(BUILD)/bms_lane/abstract/bms_lane_SS.lib
+LANE_VIEWS := $(BUILD)/bms_lane/final/bms_lane.lef $(BUILD)/bms_lane/final/bms_lane_SS.lib
 VIEWS_bms_lane :=
 VIEWS_bms_top := $(MACRO_LEFS) $(MACRO_LIBS) $(LANE_VIEWS)
 
@@ -56,13 +58,14 @@ $(BUILD)/bms_top/synth/bms_top.v: $(BUILD)/bms_top/synth/inputs.sha
 	$(call write_reference,bms_top,$(RTL_bms_top),bms_lane,scan_out,$(MACRO_LIBS))
 
 # LAYOUT STAGES
-# $(1) level, $(2) stage, $(3) input of the stage, $(4) its scripts, $(5) its settings
+# $(1) level, $(2) stage, $(3) input of the stage, $(4) its scripts, $(5) its settings,
+# $(6) its environment
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(VIEWS_$(1)) FORCE
-	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(SDC_$(1)) flow/open.tcl $(4),$$(LAYOUT_SETTINGS),flow/$(1).cfg.tcl,$(5))
+	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(SDC_$(1)) flow/open.tcl $(4),$$(LAYOUT_SETTINGS) $(6),flow/$(1).cfg.tcl,$(5))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
-	FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) \
+	$(6) FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) \
 	FLOW_MACRO_VIEWS="$(VIEWS_$(1))" \
 	  $$(call layout,$(firstword $(4)),$(BUILD)/$(1)/$(2)/$(2).log)
 endef
@@ -74,32 +77,71 @@ PLACE_SCRIPTS := flow/place.tcl flow/report.tcl
 FLOORPLAN_SETTINGS := FLOORPLAN|MACRO PLACEMENT|PINS|ROUTING|TAPS
 GLOBAL_SETTINGS := ROUTING|SCAN|PLACEMENT
 PLACE_SETTINGS := ROUTING|TAPS|REPAIR
+CTS_SCRIPTS := flow/cts.tcl flow/report.tcl flow/report_corners.tcl
+GROUTE_SCRIPTS := flow/groute.tcl flow/report.tcl flow/report_corners.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/report_corners.tcl
+
+CTS_SETTINGS := ROUTING|CLOCK TREE|REPAIR
+GROUTE_SETTINGS := ROUTING|CLOCK TREE|REPAIR|GLOBAL ROUTE
+ROUTE_SETTINGS := ROUTING|DETAILED ROUTE
+FINAL_SETTINGS := TAPS|FILL
+
+# From the tree on, repair times the slow and fast corners together.
+CORNERS_ENV := FLOW_CORNERS="SS FF"
+TREE_ENV := $(CORNERS_ENV) FLOW_CLOCK_TREE=1
 
 $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))\
   $(eval $(call layout_stage,$(level),grid,$(BUILD)/$(level)/floorplan/$(level).odb,flow/grid.tcl,POWER GRID))\
   $(eval $(call layout_stage,$(level),scan,$(BUILD)/$(level)/grid/$(level).odb,flow/scan_swap.tcl,SCAN))\
   $(eval $(call layout_stage,$(level),global,$(BUILD)/$(level)/scan/$(level).odb,$(GLOBAL_SCRIPTS),$(GLOBAL_SETTINGS)))\
-  $(eval $(call layout_stage,$(level),place,$(BUILD)/$(level)/global/$(level).odb,$(PLACE_SCRIPTS),$(PLACE_SETTINGS))))
+  $(eval $(call layout_stage,$(level),place,$(BUILD)/$(level)/global/$(level).odb,$(PLACE_SCRIPTS),$(PLACE_SETTINGS)))\
+  $(eval $(call layout_stage,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,$(CTS_SCRIPTS),$(CTS_SETTINGS),$(CORNERS_ENV)))\
+  $(eval $(call layout_stage,$(level),groute,$(BUILD)/$(level)/cts/$(level).odb,$(GROUTE_SCRIPTS),$(GROUTE_SETTINGS),$(TREE_ENV)))\
+  $(eval $(call layout_stage,$(level),route,$(BUILD)/$(level)/groute/$(level).odb,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS),$(TREE_ENV)))\
+  $(eval $(call layout_stage,$(level),final,$(BUILD)/$(level)/route/$(level).odb,flow/final.tcl,$(FINAL_SETTINGS),$(TREE_ENV))))
+
+# FINAL LAYOUT
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_bms_lane :=
+GDS_bms_top := $(BUILD)/bms_lane/final/bms_lane.gds
+
+define final_layout
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb scripts/merge_gds.py $(GDS_$(1))
+	$$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(filter %.lef,$(VIEWS_$(1)))) \
+	  $(addprefix --gds ,$(CELL_GDS) $(GDS_$(1))) -o $$@.next > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/final/gds.log; false; }
+	mv $$@.next $$@
+
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_INPUT=$(BUILD)/$(1)/final/$(1).def \
+	FLOW_MACRO_VIEWS="$(VIEWS_$(1))" FLOW_IMAGE=$$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/final/picture.log; false; }
+endef
+$(foreach level,bms_lane bms_top,$(eval $(call final_layout,$(level))))
 
 # LANE VIEWS
-# Written from the placed lane for now, one corner per session, from the
-# constraints without their driving cells.
-$(BUILD)/bms_lane/abstract/inputs.sha: $(BUILD)/bms_lane/place/bms_lane.odb FORCE
-	$(call content_stamp,$(BUILD)/bms_lane/place/bms_lane.odb $(SDC_bms_lane) flow/open.tcl flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
+# Written from the routed lane, one corner per session, from the constraints
+# without their driving cells.
+$(BUILD)/bms_lane/final/views.sha: $(BUILD)/bms_lane/final/bms_lane.odb FORCE
+	$(call content_stamp,$(BUILD)/bms_lane/final/bms_lane.odb $(SDC_bms_lane) flow/open.tcl flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
 
-$(BUILD)/bms_lane/abstract/bms_lane.views.sdc: $(BUILD)/bms_lane/abstract/inputs.sha
+$(BUILD)/bms_lane/final/bms_lane.views.sdc: $(BUILD)/bms_lane/final/views.sha
 	grep -v set_driving_cell $(SDC_bms_lane) > $@
 
 define lane_view
-$(BUILD)/bms_lane/abstract/bms_lane_$(1).lib: $(BUILD)/bms_lane/abstract/bms_lane.views.sdc
-	FLOW_LEVEL=bms_lane FLOW_STAGE_DIR=$(BUILD)/bms_lane/abstract FLOW_INPUT=$(BUILD)/bms_lane/place/bms_lane.odb \
-	FLOW_SDC=$(BUILD)/bms_lane/abstract/bms_lane.views.sdc FLOW_CORNER=$(1) FLOW_MACRO_VIEWS= \
-	  $$(call layout,flow/abstract.tcl,$(BUILD)/bms_lane/abstract/abstract_$(1).log)
+$(BUILD)/bms_lane/final/bms_lane_$(1).lib: $(BUILD)/bms_lane/final/bms_lane.views.sdc
+	FLOW_LEVEL=bms_lane FLOW_STAGE_DIR=$(BUILD)/bms_lane/final FLOW_INPUT=$(BUILD)/bms_lane/final/bms_lane.odb \
+	FLOW_SDC=$(BUILD)/bms_lane/final/bms_lane.views.sdc FLOW_CORNERS=$(1) FLOW_CLOCK_TREE=1 FLOW_MACRO_VIEWS= \
+	  $$(call layout,flow/abstract.tcl,$(BUILD)/bms_lane/final/abstract_$(1).log)
 endef
 $(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner))))
 
-$(BUILD)/bms_lane/abstract/bms_lane.lef: $(BUILD)/bms_lane/abstract/bms_lane_SS.lib
+$(BUILD)/bms_lane/final/bms_lane.lef: $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).lib)
 
 # EQUIVALENCE
 $(BUILD)/bms_lane/equivalence/inputs.sha: $(BUILD)/bms_lane/global/bms_lane.odb $(BUILD)/bms_lane/synth/bms_lane.v FORCE
@@ -131,7 +173,9 @@ $(foreach level,bms_lane bms_top,$(eval $(call floorplan_check,$(level))))
 
 # TARGETS
 .PHONY: lane-synth lane-floorplan lane-grid lane-scan lane-global lane-place lane-views lane-equivalence
+.PHONY: lane-cts lane-groute lane-route lane-final
 .PHONY: top-synth top-floorplan top-grid top-scan top-global top-place ci-flow
+.PHONY: top-cts top-groute top-route top-final
 lane-synth: $(BUILD)/bms_lane/synth/bms_lane.v
 lane-floorplan: $(BUILD)/bms_lane/floorplan/bms_lane.odb
 lane-grid: $(BUILD)/bms_lane/grid/bms_lane.odb
@@ -140,7 +184,14 @@ lane-global: $(BUILD)/bms_lane/global/bms_lane.odb
 lane-place: $(BUILD)/bms_lane/place/bms_lane.odb $(BUILD)/bms_lane/place/floorplan_check.txt \
   $(BUILD)/bms_lane/place/summary_shift.rpt
 	cat $(BUILD)/bms_lane/place/summary.rpt $(BUILD)/bms_lane/place/summary_shift.rpt
-lane-views: $(LANE_VIEWS) $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/abstract/bms_lane_$(corner).lib)
+lane-cts: $(BUILD)/bms_lane/cts/bms_lane.odb
+	cat $(BUILD)/bms_lane/cts/summary.rpt $(BUILD)/bms_lane/cts/summary_corners.rpt
+lane-groute: $(BUILD)/bms_lane/groute/bms_lane.odb
+	cat $(BUILD)/bms_lane/groute/summary.rpt $(BUILD)/bms_lane/groute/summary_corners.rpt
+lane-route: $(BUILD)/bms_lane/route/bms_lane.odb
+	cat $(BUILD)/bms_lane/route/summary.rpt $(BUILD)/bms_lane/route/summary_corners.rpt
+lane-final: $(BUILD)/bms_lane/final/bms_lane.gds $(BUILD)/bms_lane/final/bms_lane.png lane-views
+lane-views: $(LANE_VIEWS)
 lane-equivalence: $(BUILD)/bms_lane/equivalence/passed
 top-synth: $(BUILD)/bms_top/synth/bms_top.v
 top-floorplan: $(BUILD)/bms_top/floorplan/bms_top.odb
@@ -150,6 +201,13 @@ top-global: $(BUILD)/bms_top/global/bms_top.odb
 top-place: $(BUILD)/bms_top/place/bms_top.odb $(BUILD)/bms_top/place/floorplan_check.txt \
   $(BUILD)/bms_top/place/summary_shift.rpt
 	cat $(BUILD)/bms_top/place/summary.rpt $(BUILD)/bms_top/place/summary_shift.rpt
+top-cts: $(BUILD)/bms_top/cts/bms_top.odb
+	cat $(BUILD)/bms_top/cts/summary.rpt $(BUILD)/bms_top/cts/summary_corners.rpt
+top-groute: $(BUILD)/bms_top/groute/bms_top.odb
+	cat $(BUILD)/bms_top/groute/summary.rpt $(BUILD)/bms_top/groute/summary_corners.rpt
+top-route: $(BUILD)/bms_top/route/bms_top.odb
+	cat $(BUILD)/bms_top/route/summary.rpt $(BUILD)/bms_top/route/summary_corners.rpt
+top-final: $(BUILD)/bms_top/final/bms_top.gds $(BUILD)/bms_top/final/bms_top.png
 
 # The lane through global placement with its checks, then its last netlist
 # proved against the RTL.

@@ -10,6 +10,7 @@ set outline_step {0.432 0.54}                ;# keeps pins on track in every cop
 # All pins face the spine. West to east: configuration and status, clock and
 # scan, capture memory, then pass energies and estimates.
 set pin_layers {M4 M5}
+set pin_min_distance 2                       ;# in tracks, for the vias beside each pin
 set pin_edge_exclude {{left * *} {right * *} {bottom * *}}
 set pin_regions {
   {{cfg_* status*}            top {0.02 * $die_width} {0.27 * $die_width}}
@@ -29,9 +30,10 @@ set macro_halo {2.0 2.0}
 
 # POWER GRID
 # M6 straps are the block's supply pins, so the top reaches them from M7.
+# M5 straps end at the core, clear of the signal pins on the north edge.
 set grid_pin_layer M6
 set grid_straps {
-  {M5 0.12  0.072 5.4 0.300 1}
+  {M5 0.12  0.072 5.4 0.300 0}
   {M6 0.288 0.096 5.4 0.513 1}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
@@ -56,9 +58,34 @@ set place_seed 1
 set check_utilization_max 0.70
 set macro_orientations {}
 
+# CLOCK TREE
+# The lane's tree is kept short, since its insertion is paid again by the
+# top's tree, which reaches each lane's clock pin that much earlier.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_wire_layer M5
+set clock_macros {}
+
 # REPAIR
 # Threshold swaps are left out and leaky cells barred from sizing, which keeps
 # the SLVT share of synthesis, at most 28% of the cells.
 set repair_leakage_limit 2
 set repair_vt_swap 0
 set repair_setup_margin 0
+set repair_hold_margin 10                    ;# for flat timing at the top
+
+# GLOBAL ROUTE
+set route_layer_adjustment 0.25
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# DETAILED ROUTE
+set route_bottom_layer M2
+set route_top_layer M6
+
+# FILL
+# Each threshold flavour has its own implant, so a gap takes the filler of its neighbours' flavour.
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -22,6 +22,7 @@ set buffer_offsets {-2.0 7.0}                ;# of each pair from its channel, c
 
 # PINS
 set pin_layers {{M4 M6} {M5 M7}}
+set pin_min_distance 1                       ;# in tracks
 set pin_regions {
   {{clk_core div_sync rst_* re_*}     left   {$spine_bottom + 2.0} {$spine_top - 2.0}}
   {{s_axil_* m_axis_* irq}            top    {$edge_margin + 2 * $lane_width + $channel} {$edge_margin + 2 * $lane_width + 2 * $channel}}
@@ -117,8 +118,32 @@ set macro_orientations {
   {u_est_store*sram_[02]* R0} {u_est_store*sram_[13]* MY}
 }
 
+# CLOCK TREE
+# The SRAMs' clock pins hang on the register tree, not on a tree of their own.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 60
+set clock_wire_layer M5
+set clock_macros {fakeram_256x64 fakeram_256x128}
+set clock_macro_pin clk
+
 # REPAIR
 # The top's share of SLVT is low, so repair may swap thresholds.
 set repair_leakage_limit 10
 set repair_vt_swap 1
 set repair_setup_margin 0
+set repair_hold_margin 5
+
+# GLOBAL ROUTE
+set route_layer_adjustment 0.25
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# DETAILED ROUTE
+set route_bottom_layer M2
+set route_top_layer M7
+
+# FILL
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -16,18 +16,30 @@ foreach view $macro_views {
   }
 }
 
-set corner SS
-if {[info exists ::env(FLOW_CORNER)]} {
-  set corner $::env(FLOW_CORNER)
+# Repair after the tree times the slow and fast corners together. A view of
+# the lane is read in the corner's own version.
+set corners SS
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
 }
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+set corner_args {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_args [list -corner $corner]
   }
-}
-foreach view $macro_views {
-  if {[file extension $view] eq ".lib"} {
-    read_liberty $view
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$corner_args \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach view $macro_views {
+    if {[file extension $view] eq ".lib"} {
+      read_liberty {*}$corner_args [regsub {_SS\.lib$} $view _$corner.lib]
+    }
   }
 }
 
@@ -40,6 +52,10 @@ if {[file extension $design_input] eq ".v"} {
   read_db $design_input
 }
 
+# Port delays count from the mean clock arrival once the tree is built.
+if {[info exists ::env(FLOW_CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 if {[info exists extra_layer_rc]} {

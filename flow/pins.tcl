@@ -24,4 +24,4 @@ foreach span $pin_edge_exclude {
 }
 lassign $pin_layers horizontal_layers vertical_layers
 place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layers \
-  -min_distance 1 -min_distance_in_tracks {*}$exclude_args
+  -min_distance $pin_min_distance -min_distance_in_tracks {*}$exclude_args
