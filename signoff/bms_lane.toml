@@ -65,3 +65,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains by placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[14]", "cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]",
+         "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]",
+         "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]",
+         "scan_mode"]
+reason = "no lane configuration field reaches above bit 13, and scan_mode has no use inside the lane, whose clock and resets are muxed at the top; the port keeps the width and the scan interface of the lane's port list"
