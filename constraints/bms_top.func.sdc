@@ -64,9 +64,11 @@ set_output_delay {*}$div4 -max 1464.84 [get_ports {m_axis_tdata* m_axis_tkeep* m
 set_output_delay {*}$div4 -min 0 [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tvalid m_axis_tlast}]
 
 # DIVIDER SYNC
-# div_sync comes from a chip-level clk_core register that also aligns the FFT block's dividers. Its
-# outside delay is not specified, so the core period is split evenly between the chip and this block.
-set_input_delay {*}$core -max 406.9 [get_ports div_sync]
+# div_sync comes from the chip's divider sync register near the clock root, which launches about when
+# this block's clk_core pin sees the edge. The budget counts from the mean arrival at the registers
+# (about 450 ps after the pin), but div_sync ends at the divider flops on the early branch at about
+# 60 ps, so only 10% of the period is given to the chip side.
+set_input_delay {*}$core -max 81.38 [get_ports div_sync]
 set_input_delay {*}$core -min 0 [get_ports div_sync]
 
 # RESETS

@@ -3,7 +3,7 @@
 # between them, held at 2:1. The spine is no lower than planned, and grows
 # until its rows hold the top's cells at the target utilization.
 set lane_master bms_lane
-set spine_height_min 95.0
+set spine_height_min 115.0
 set spine_utilization 0.62
 set channel 10.0
 set die_aspect 2.0

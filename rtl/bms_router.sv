@@ -88,7 +88,6 @@ module bms_router
   logic [11:0]      hold_sc;
   logic [31:0]      hold_iq;
   logic [LANES-1:0] re_hit;
-  logic [11:0]      re_sc;
   logic [31:0]      re_iq;
   logic [31:0]      re_iq_delayed;
   logic [6:0]       re_slot;
@@ -127,7 +126,6 @@ module bms_router
     for (int l = 0; l < LANES; l++) begin
       re_hit[l] <= core_rst_n && next_valid && next_lane == l[2:0];
     end
-    re_sc <= sample ? pipe_sc_a : hold_sc;
     re_iq <= sample ? pipe_iq_a : hold_iq;
     re_iq_delayed <= re_iq;
   end
@@ -143,6 +141,7 @@ module bms_router
     logic [9:0]  last_index;                               // re_count - 1
     logic [9:0]  count;                                    // REs taken so far
     logic        odd;                                      // count[0], for the pair select
+    logic [11:0] lane_sc;                                  // subcarrier of the RE, copied near the lane
     logic        last;                                     // the next RE taken is the last
     logic [12:0] expected;                                 // subcarrier of the next RE to take
     logic [11:0] previous;                                 // last subcarrier of the symbol
@@ -162,19 +161,26 @@ module bms_router
     logic set_order_error;
     logic set_aborted;
 
+    // SUBCARRIER COPY
+    // Each lane window keeps its own copy of the subcarrier, so the wire from
+    // the west pins to the east lanes ends in a register and not in the compares.
+    always_ff @(posedge core_clk) begin
+      lane_sc <= sample ? pipe_sc_a : hold_sc;
+    end
+
     // RE CLASSIFICATION
     assign armed = state[l] == ARMED;
     assign capturing = state[l] == CAPTURING;
     assign seen = re_hit[l] && (armed || capturing) && in_symbol;
     assign other_symbol = re_hit[l] && !in_symbol;
-    assign not_ascending = previous_valid && re_sc <= previous;
+    assign not_ascending = previous_valid && lane_sc <= previous;
     assign in_order = seen && !not_ascending;
 
     // While armed, expected still holds sc_first, so one compare serves the
     // start of the window and every later RE on the comb.
-    assign take = in_order && {1'b0, re_sc} == expected;
+    assign take = in_order && {1'b0, lane_sc} == expected;
 
-    assign set_overrun = in_order && armed && {1'b0, re_sc} > expected;
+    assign set_overrun = in_order && armed && {1'b0, lane_sc} > expected;
     assign set_order_error = seen && not_ascending;
     assign set_aborted = capturing && (other_symbol || !div2_rst_n);
 
@@ -236,7 +242,7 @@ module bms_router
 
     always_ff @(posedge core_clk) begin
       if (seen) begin
-        previous <= re_sc;
+        previous <= lane_sc;
       end
     end
 

@@ -20,7 +20,7 @@ sdc = ["constraints/bms_top.shift.sdc"]
 [[timing.port]]
 name = "div_sync"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [0, 10]
 
 [[timing.port]]
 name = "irq"
