@@ -4,9 +4,12 @@ set sram_width [expr {[$sram_64 getWidth] / double($dbu)}]
 set capture_height [expr {[$sram_64 getHeight] / double($dbu)}]
 set buffer_height [expr {[$sram_128 getHeight] / double($dbu)}]
 
+# SRAM pins are 24 nm squares on M4 at the macro's edge, reached only where an
+# M4 track (y) and an M5 track (x) cross them, so the origin goes to a common
+# multiple of the site or row and the track pitch.
 proc place_on_grid {name x y orientation} {
-  set x [expr {round($x / 0.054) * 0.054}]
-  set y [expr {round($y / 0.27) * 0.27}]
+  set x [expr {round($x / 0.432) * 0.432}]
+  set y [expr {round($y / 2.16) * 2.16}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
