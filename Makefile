@@ -107,12 +107,14 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 GDS_bms_lane :=
 GDS_bms_top := $(BUILD)/bms_lane/final/bms_lane.gds
+EMPTY_bms_lane :=
+EMPTY_bms_top := fakeram_*
 
 define final_layout
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb scripts/merge_gds.py $(GDS_$(1))
 	$$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(filter %.lef,$(VIEWS_$(1)))) \
-	  $(addprefix --gds ,$(CELL_GDS) $(GDS_$(1))) -o $$@.next > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	  $(addprefix --gds ,$(CELL_GDS) $(GDS_$(1))) $(addprefix --allow-empty ,$(EMPTY_$(1))) -o $$@.next > $(BUILD)/$(1)/final/gds.log 2>&1 \
 	  || { tail -5 $(BUILD)/$(1)/final/gds.log; false; }
 	mv $$@.next $$@
 

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import sys
 
 import klayout.db as db
@@ -9,6 +10,8 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file, for the layer map")
 parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells")
 parser.add_argument("--gds", action="append", default=[], help="layouts of the cells and blocks")
+parser.add_argument("--allow-empty", action="append", default=[],
+                    help="pattern of macros that have no layout of their own")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -40,8 +43,11 @@ merged.dbu = layout.dbu
 merged.create_cell(args.top).copy_tree(layout.cell(args.top))
 
 # CHECKS
+# The kit's SRAM macros come with LEF and Liberty only, so they stay empty
+# cells, as in the kit's own flow; any other empty cell is an error.
 empty = [cell.name for cell in merged.each_cell()
-         if cell.is_empty() and cell.name != args.top]
+         if cell.is_empty() and cell.name != args.top
+         and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.allow_empty)]
 if empty:
     sys.exit(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
 options = db.SaveLayoutOptions()
