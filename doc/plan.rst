@@ -321,9 +321,14 @@ this gives 105.408 x 71.280 um, on the row and site grid so that every copy
 keeps its pins on track. All pins are on the north edge. South-row lanes are
 placed R0 and north-row lanes MX, so every lane's pin edge faces the spine.
 
-The top follows from the lane. Four lanes and three channels of 9.94 um
-make the width, two lanes and a spine of 95.04 um the height, and edge
-margins of 11.66 um hold the die at 2:1: 475.2 x 237.6 um. The spine
+The top follows from the lane. Two lanes and a spine of 115.02 um make
+the height, and four lanes and three channels of 9.936 um, with edge
+margins of 31.968 um, hold the die at 2:1: 515.376 x 257.580 um. The
+spine was first drawn at 95 um, which left only 11 um above and below the
+84 um SRAM stacks. Global routing then overflowed by 43,144 tracks, since
+the lanes block M1 to M6 and every east-west wire had to cross the SRAM
+walls on M6 (run r05). The margins are wide because the die is held at
+2:1. The spine
 holds, west to east, the RE capture flops and router head at the west
 pins, then for each lane column a stack of two capture SRAMs (16.7 x 42 um
 each) with their pin edge toward the column, the hypothesis buffer of each

@@ -9,7 +9,7 @@ CSI-RSRP, noise, SINR and the TRS timing and frequency phases of the selected
 resources. The lane partition `bms_lane` is hardened once and placed eight
 times under the top `bms_top`, which holds the 16 SRAMs.
 
-![Placed top, run r03](doc/images/bms_top_placed.png)
+![Routed top, run r06](doc/images/bms_top_routed.png)
 
 The placed top (run r03): eight lanes in two rows, the spine between them
 with the capture SRAMs, hypothesis buffers and estimate SRAMs, and the M8/M9
