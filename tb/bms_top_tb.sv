@@ -1467,6 +1467,22 @@ module bms_top_tb;
       command(carrier_addr(1, CARRIER_CMD), CLEAR_STICKY);
       wait_for(carrier_addr(1, CARRIER_STATUS), 32'h1C, 32'h0, 200, "carrier 1 sticky bits cleared");
       expect_mark();
+
+      // full-scale REs at shift 20
+      configure_lane(0);
+      configure_lane(1);
+      clear_carrier(0);
+      arm_lane(0);
+      arm_lane(1);
+      send_and_wait();
+      wait_held(0);
+      wait_held(1);
+      sweep_lanes(0, 1);
+      data = take();
+      read_check(lane_addr(0, LANE_STATUS), 32'h40, 32'(data[0]) << 6, "lane 0 saturation at shift 20");
+      read_check(lane_addr(1, LANE_STATUS), 32'h40, 32'(data[1]) << 6, "lane 1 saturation at shift 20");
+      scan_carrier(0);
+      expect_mark();
       check_no_records("saturation");
     endtask
 

@@ -405,6 +405,29 @@ def saturation():
     case.word(int(carrier_saturated))
     case.scan(1, metrics, 0)
     case.mark()
+
+    # full-scale REs of one ID at the largest shift
+    # With 63-word segments the sum and its rounding bias pass 2^23, while a shift of 20 leaves 8,
+    # so nothing may clip.
+    wide = model.LaneConfig(41, 2, 0, 1, 126, 0, 63, 1, 20)
+    wide_id = 310
+    values = full_scale(wide, wide_id)
+    case.lane(wide)
+    case.lane(wide)
+    lanes = {lane: grid(wide, values) for lane in (0, 1)}
+    beats = interleave(rng, wide.slot, wide.symbol, lanes)
+    case.send(beats)
+    metrics = zero()
+    flags = 0
+    for lane in (0, 1):
+        held(beats, lane, wide, values)
+        metrics, result = swept(metrics, values, wide)
+        flags |= int(result.saturated) << lane
+    assert 126 * 65534 + (1 << 19) >= 1 << 23
+    assert flags == 0 and metrics[wide_id] == 2 * 8 * 8, metrics[wide_id]
+    case.word(flags)
+    case.scan(0, metrics, separating(metrics, [wide_id], 2.0))
+    case.mark()
     case.write()
 
 
