@@ -76,6 +76,40 @@ estimates.
      - not run
      - 45,044
      - 7,129
+   * - r04
+     - e6ad25d
+     - lane
+     - routed, GDS, sign-off
+     - +22.0
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 30,875
+     - 4,461
+   * - r05
+     - e6ad25d
+     - top, 95 um spine
+     - global route (stopped)
+     - -121.8
+     - not recorded
+     - +5.3 (FF)
+     - 43,144
+     - not run
+     - 50,197
+     - not recorded
+   * - r06
+     - 22a3ca9
+     - top, 115 um spine
+     - detailed route, GDS
+     - +15.5
+     - 0
+     - -4.2 (FF)
+     - 0
+     - 0
+     - 59,790
+     - 8,628
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
-``r03_accumulator_path.rst``.
+``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
+``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``.
