@@ -11,34 +11,37 @@ times under the top `bms_top`, which holds the 16 SRAMs.
 
 ![Routed top, run r06](doc/images/bms_top_routed.png)
 
-The placed top (run r03): eight lanes in two rows, the spine between them
+The routed top (run r06): eight lanes in two rows, the spine between them
 with the capture SRAMs, hypothesis buffers and estimate SRAMs, and the M8/M9
 mesh over the die.
 
 ## Targets and results
 
-Figures come from commit a11ae31 (runs r03 and the sign-off bench run on
-that commit) unless the row says otherwise. Placement timing uses ideal
-clocks; SRAM timing rests on typical-only views with a 10% derate, so those
-figures are estimates.
+Figures come from the runs named in the last column (runs/README.rst gives
+each run's commit); bench figures from the sign-off bench run on commit
+ee5374d. SRAM timing rests on typical-only views with a 10% derate, so
+figures that include SRAM paths are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV | 813.8 ps | lane WNS 0 ps; top WNS -146.6 ps (12 ends, metric read-modify-write) | r03, placement |
-| clk_div2, clk_div4 setup at SS | 1627.6, 3255.2 ps | top WNS 0 ps | r03, placement |
-| hold at FF | met | not run | |
+| clk_core setup at SS, 5% OCV | 813.8 ps | lane +22.0 ps, top +15.5 ps after routing | r04, r06 |
+| clk_div2, clk_div4 setup at SS | 1627.6, 3255.2 ps | met at the top after routing | r06 |
+| hold at FF | met | lane +9.6 ps; top -4.2 ps | r04, r06 |
 | sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | bench `workload` |
 | hypotheses per pass | 12 to 24, 16 planned | 12 | bench `workload`, r01 |
 | start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | bench `workload` |
-| cells | about 210,000 placed | 280,396 (8 x 29,419 + 45,044) | r03 |
-| lane cells | about 24,000 | 28,114 synthesized | r03 |
-| top logic cells | about 16,000 | 29,298 synthesized | r03 |
-| SLVT share | 28% at most | lane 10.4%, top 11.4% | r03 |
-| lane utilization, aspect | 58%, 1.5:1 | 58% at floorplan (60.2% placed), 105.408 x 71.280 um (1.48:1 on the grid) | r03 |
-| top outline, channels | 2:1, 12 um at most | 475.2 x 237.6 um, 9.94 um | r03 |
-| clock insertion, skew, RE window | 600/715 ps, 100 ps, 360-420 ps | not run (no clock tree yet) | |
-| static IR drop | 2.5% top, 0.5% lane | not run | |
-| routing layers | lane M1-M6, top M1-M7 | not routed yet | |
+| placed cells | about 210,000 | 306,790 (8 x 30,875 + 59,790, taps apart) | r04, r06 |
+| lane cells | about 24,000 | 28,114 synthesized | r02 |
+| top logic cells | about 16,000 | 31,020 synthesized | r06 |
+| SLVT share | 28% at most | lane 10.3%, top 7.5% | r04, r06 |
+| lane utilization, aspect | 58%, 1.5:1 | 58% at floorplan (62.2% routed), 105.408 x 71.280 um (1.48:1 on the grid) | r04 |
+| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um, 9.936 um | r06 |
+| clk_core insertion at SS | 600 ps | lane 156 ps; top at most 504 ps | r04, r06 |
+| divided clock insertion at SS | 715 ps | clk_div2 403 to 495 ps | r06 |
+| skew within a clock | 100 ps | lane 14 ps; clk_div2 92 ps; others not yet reported | r04, r06 |
+| RE capture window, core to divided skew | 360-420 ps, 100 ps | not yet reported | |
+| static IR drop | 2.5% top, 0.5% lane | lane 0.23%; top not run | r04 |
+| routing | lane M1-M6, top M1-M7 | both routed with no violation | r04, r06 |
 
 ## What is closed and what is open
 
@@ -46,35 +49,46 @@ Closed:
 
 - Specification, interface, design review and integration notes in `doc/`.
 - Bit-exact reference model (`model/`) with 53 unit tests.
-- RTL of both levels (`rtl/`), one module per file.
+- RTL of both levels (`rtl/`), one module per file, at 12 hypotheses.
 - Self-checking top-level testbench (`tb/`) with eleven runs from vectors
   that the model writes (`tests/gen_cases.py`, `tests/cases/`); all pass on
-  the RTL in both simulators. Sign-off's `design` and `bench` checks pass on
-  both levels, `coverage` reaches 99.2% of lines and 97.1% of branches, and `mutants`
-  passes at the top with two survivors.
+  the RTL in both simulators. Sign-off's `design`, `bench` and `coverage`
+  (99.2% of lines, 97.1% of branches) pass, and `mutants` passes at the top
+  (29 of 30, 18 of 20) and in the lane (26 of 30, 19 of 20).
+- The project's own checks: no unknown control output after reset in four
+  states, and a scan shift through all 36 chains of the placed netlists.
 - Constraints for both levels and modes (`constraints/`), sign-off
-  configurations (`signoff/`), and the flow through detailed placement for
-  both levels (`Makefile`, `flow/`), with scan chains stitched by location
-  and the lane's stitched netlist proved equal to its RTL.
+  configurations (`signoff/`), and the flow from RTL to GDS for both levels
+  (`Makefile`, `flow/`), with scan chains stitched by location and the lane's
+  stitched netlist proved equal to its RTL.
+- The lane is routed with no violation and meets setup and hold at SS and
+  FF; its whole sign-off passes every check but gate-level simulation.
+- The top is routed with no violation and meets setup at SS.
 
 Open:
 
-- The top misses 813.8 ps at placement by 146.6 ps on the metric
-  accumulator's read-modify-write (run r03); its fix is the next step.
-- Two mutant survivors that no check written from the specification can
-  catch (29 of 30 and 18 of 20 caught). A reset term in the configuration
-  stage (`bms_cfg_stage.sv:187`) is redundant except in the first cycle of a
-  core reset, where it delays an acknowledgement by one core cycle, and the
-  interface leaves that cycle open. A wrong read-valid select in the peak
-  detector (`bms_peak_detect.sv:76`) only delays each word of a scan of
-  carrier 0 or 1 by one cycle with the same data, and the interface states
-  no scan duration.
-- Clock trees, routing, GDS, the lane's views from a routed lane, flat
-  timing, the clock report, the scan shift simulation and the whole sign-off
-  run of each level. `signoff/pending` lists every check that cannot pass
-  yet.
+- Hold at FF at the top misses by 4.2 ps (run r06); an ECO stage on the
+  routed database is the next step.
+- Gate-level simulation from random starts: the top's synchronized reset
+  can read 1 for its first two cycles, so an RTL assertion of the peak
+  detector fires before the bench's reset arrives (`signoff/pending`).
+- The clock report against the skew targets and the RE capture window,
+  flat timing across the hierarchy, and the top's power grid and IR drop
+  figures are not written yet.
+- Mutant survivors that no check written from the specification can
+  catch. At the top: a reset term in the configuration stage
+  (`bms_cfg_stage.sv:187`), redundant except in the first cycle of a core
+  reset, where it delays an acknowledgement by one core cycle that the
+  interface leaves open; and a read-valid select in the peak detector
+  (`bms_peak_detect.sv:76`) that only delays each scanned word by one cycle
+  with the same data. In the lane: a `re_count` of 0, outside the range the
+  interface allows; the test enable of the lane's datapath clock gate,
+  whose inversion costs power only; bit 3 of the pass count, which is 0 at
+  12 hypotheses; and an estimate start meeting a one-cycle core reset,
+  which the configuration stage's own phase assertion refuses.
 - The locked planned sizes (`cells = 48000` per lane and `32000` at the top)
-  are twice the requirements' estimates of 24,000 and 16,000 cells.
+  are twice the requirements' estimates of 24,000 and 16,000 cells; the
+  placed total (306,790) is above the requirements' 210,000.
 
 The design is not signed off.
 
