@@ -242,23 +242,23 @@ the interrupt) is therefore at most the sweep time plus 200 core cycles.
 Top
 ~~~
 
-==================  ==========  ============================================
-unit                clock       function
-==================  ==========  ============================================
-``bms_clock_reset`` core        dividers, clock muxes, reset synchronizers,
-                                divider phase in the core domain
-``bms_re_capture``  div2        RE capture flops at the west pins
-``bms_router``      div2, core  div2 pipeline, then per lane in core: window,
-                                ownership, count, pair packing, write
-``bms_capture_mem`` core        256x64 SRAM and its port mux (8 copies)
-``bms_hyp_accum``   core        metric read-modify-write, clear (4 copies)
-``bms_peak_detect`` core        threshold scan of one carrier at a time
-``bms_est_store``   core        estimation grant, estimate SRAMs
-``bms_meas_engine`` core        measurement arithmetic and CORDIC
-``bms_report``      core, div4  record FIFO and AXI4-Stream master
-``bms_regs``        div2, core  AXI4-Lite slave, registers, commands,
-                                configuration stage to the lanes
-==================  ==========  ============================================
+=====================  ==========  ============================================
+unit                   clock       function
+=====================  ==========  ============================================
+``bms_clock_reset``    core        dividers, clock muxes, reset synchronizers,
+                                   divider phase in the core domain
+``bms_re_capture``     div2        RE capture flops at the west pins
+``bms_router``         div2, core  div2 pipeline, then per lane in core: window,
+                                   ownership, count, pair packing, write
+``bms_capture_mem``    core        256x64 SRAM and its port mux (8 copies)
+``bms_hyp_accum``      core        metric read-modify-write, clear (4 copies)
+``bms_peak_detect``    core        threshold scan of one carrier at a time
+``bms_est_store``      core        estimation grant, estimate SRAMs
+``bms_meas_engine``    core        measurement arithmetic and CORDIC
+``bms_report``         core, div4  record FIFO and AXI4-Stream master
+``bms_regs``           div2, core  AXI4-Lite slave, registers, commands,
+                                   configuration stage to the lanes
+=====================  ==========  ============================================
 
 Clocks and resets
 -----------------
