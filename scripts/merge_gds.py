@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -15,12 +16,13 @@ parser.add_argument("--allow-empty", action="append", default=[],
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
-# The technology file names its LEF relative to the DEF's folder, so the LEFs
-# are given here by full path instead.
+# The reader takes a relative LEF path from the DEF's folder, and a block
+# whose LEF is not found becomes an empty dummy whose mirrored copies land off
+# their places, so every LEF goes in by its full path.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
