@@ -4,6 +4,7 @@ PYTHON_EXE ?= python3
 THREADS := 8
 
 include tools/tools.mk
+include mk/timing.mk
 
 export PLATFORM_DIR
 export FLOW_DIR := $(CURDIR)/flow
@@ -80,15 +81,21 @@ PLACE_SETTINGS := ROUTING|TAPS|REPAIR
 CTS_SCRIPTS := flow/cts.tcl flow/report.tcl flow/report_corners.tcl
 GROUTE_SCRIPTS := flow/groute.tcl flow/report.tcl flow/report_corners.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/report_corners.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/report_corners.tcl
 
 CTS_SETTINGS := ROUTING|CLOCK TREE|REPAIR
 GROUTE_SETTINGS := ROUTING|CLOCK TREE|REPAIR|GLOBAL ROUTE
 ROUTE_SETTINGS := ROUTING|DETAILED ROUTE
+ECO_SETTINGS := ROUTING|REPAIR|DETAILED ROUTE|ECO|FILL
 FINAL_SETTINGS := TAPS|FILL
 
 # From the tree on, repair times the slow and fast corners together.
 CORNERS_ENV := FLOW_CORNERS="SS FF"
 TREE_ENV := $(CORNERS_ENV) FLOW_CLOCK_TREE=1
+
+# The routed lane meets hold, so only the top's final stage takes its ECO.
+FINAL_INPUT_bms_lane := route
+FINAL_INPUT_bms_top := eco
 
 $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))\
@@ -99,7 +106,8 @@ $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,$(CTS_SCRIPTS),$(CTS_SETTINGS),$(CORNERS_ENV)))\
   $(eval $(call layout_stage,$(level),groute,$(BUILD)/$(level)/cts/$(level).odb,$(GROUTE_SCRIPTS),$(GROUTE_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),route,$(BUILD)/$(level)/groute/$(level).odb,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS),$(TREE_ENV)))\
-  $(eval $(call layout_stage,$(level),final,$(BUILD)/$(level)/route/$(level).odb,flow/final.tcl,$(FINAL_SETTINGS),$(TREE_ENV))))
+  $(eval $(call layout_stage,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,$(ECO_SCRIPTS),$(ECO_SETTINGS),$(TREE_ENV)))\
+  $(eval $(call layout_stage,$(level),final,$(BUILD)/$(level)/$(FINAL_INPUT_$(level))/$(level).odb,flow/final.tcl,$(FINAL_SETTINGS),$(TREE_ENV))))
 
 # FINAL LAYOUT
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -175,9 +183,9 @@ $(foreach level,bms_lane bms_top,$(eval $(call floorplan_check,$(level))))
 
 # TARGETS
 .PHONY: lane-synth lane-floorplan lane-grid lane-scan lane-global lane-place lane-views lane-equivalence
-.PHONY: lane-cts lane-groute lane-route lane-final
+.PHONY: lane-cts lane-groute lane-route lane-eco lane-final
 .PHONY: top-synth top-floorplan top-grid top-scan top-global top-place ci-flow
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-eco top-final
 lane-synth: $(BUILD)/bms_lane/synth/bms_lane.v
 lane-floorplan: $(BUILD)/bms_lane/floorplan/bms_lane.odb
 lane-grid: $(BUILD)/bms_lane/grid/bms_lane.odb
@@ -192,6 +200,8 @@ lane-groute: $(BUILD)/bms_lane/groute/bms_lane.odb
 	cat $(BUILD)/bms_lane/groute/summary.rpt $(BUILD)/bms_lane/groute/summary_corners.rpt
 lane-route: $(BUILD)/bms_lane/route/bms_lane.odb
 	cat $(BUILD)/bms_lane/route/summary.rpt $(BUILD)/bms_lane/route/summary_corners.rpt
+lane-eco: $(BUILD)/bms_lane/eco/bms_lane.odb
+	cat $(BUILD)/bms_lane/eco/eco.rpt
 lane-final: $(BUILD)/bms_lane/final/bms_lane.gds $(BUILD)/bms_lane/final/bms_lane.png lane-views
 lane-views: $(LANE_VIEWS)
 lane-equivalence: $(BUILD)/bms_lane/equivalence/passed
@@ -209,6 +219,8 @@ top-groute: $(BUILD)/bms_top/groute/bms_top.odb
 	cat $(BUILD)/bms_top/groute/summary.rpt $(BUILD)/bms_top/groute/summary_corners.rpt
 top-route: $(BUILD)/bms_top/route/bms_top.odb
 	cat $(BUILD)/bms_top/route/summary.rpt $(BUILD)/bms_top/route/summary_corners.rpt
+top-eco: $(BUILD)/bms_top/eco/bms_top.odb
+	cat $(BUILD)/bms_top/eco/eco.rpt
 top-final: $(BUILD)/bms_top/final/bms_top.gds $(BUILD)/bms_top/final/bms_top.png
 
 # The lane through global placement with its checks, then its last netlist

@@ -142,6 +142,11 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set route_bottom_layer M2
 set route_top_layer M7
 
+# ECO
+# The slack is read from the routed extraction, so the margin covers only
+# the wires of the new cells.
+set eco_hold_margin 2
+
 # FILL
 set filler_cells {}
 foreach flavour {R L SL} {
