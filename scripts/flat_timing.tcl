@@ -1,0 +1,75 @@
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set platform $::env(PLATFORM_DIR)
+set lane_dir $::env(TIMING_LANE_DIR)
+set top_dir $::env(TIMING_TOP_DIR)
+set top_spef $::env(TIMING_TOP_SPEF)
+set report_dir $::env(TIMING_REPORT_DIR)
+set sdc constraints/bms_top.$mode.sdc
+
+# INPUTS
+set lane_netlist $lane_dir/bms_lane.v
+set lane_spef $lane_dir/bms_lane_$corner.spef
+set top_netlist $top_dir/bms_top.v
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    lappend libraries [lindex [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+foreach path [concat $libraries $lane_netlist $lane_spef $top_netlist $top_spef $sdc] {
+  if {$path eq "" || ![file readable $path]} {
+    error "missing input for $mode $corner: '$path'"
+  }
+}
+
+# LIBRARIES
+foreach library $libraries {
+  read_liberty $library
+}
+
+# DESIGN
+# The lane is read as its routed netlist, never as its Liberty view, so that paths through the lane
+# boundary see the lane's own tree and wires.
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design bms_top
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+read_spef $top_spef
+for {set lane 0} {$lane < 8} {incr lane} {
+  read_spef -path u_lane_$lane $lane_spef
+}
+report_parasitic_annotation
+file mkdir $report_dir
+report_parasitic_annotation -report_unannotated > $report_dir/annotation_${mode}_$corner.rpt
+
+# PATHS
+set paths $report_dir/paths_${mode}_$corner.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $paths
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $paths
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+
+# SUMMARY
+# The worst slack is printed as found, positive or not, and its sign decides the result.
+set setup_worst [worst_slack -max]
+set hold_worst [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+set line [format "%-5s %-2s  setup wns %8.1f tns %10.1f  hold wns %8.1f tns %10.1f ps" \
+  $mode $corner $setup_worst $setup_tns $hold_worst $hold_tns]
+set summary [open $report_dir/summary_${mode}_$corner.rpt w]
+puts $summary $line
+close $summary
+puts $line
+
+if {$setup_worst < 0 || $hold_worst < 0} {
+  exit 1
+}
