@@ -19,7 +19,14 @@ module bms_capture_mem (
     .rdata(rd_data)
   );
 
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // The capture states keep the two sides apart, so a collision is a design error.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_en && rd_en));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(wr_en && rd_en));
 
 endmodule

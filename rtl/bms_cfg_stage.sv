@@ -384,18 +384,25 @@ module bms_cfg_stage
   assign cfg_data = {18'd0, cfg_data_q};
 
   // ASSERTIONS
-  cfg_valid_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  cfg_valid_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (cfg_valid & $past(cfg_valid)) == '0);
 
-  arm_release_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  arm_release_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (router_arm & router_release) == '0);
 
   // The register file is in reset while div2 is down, so the acknowledgement
   // may follow the request in any phase then.
-  acknowledge_on_even: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  acknowledge_on_even: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     acknowledge_toggle != $past(acknowledge_toggle) && $past(div2_up) |-> !$past(phase_odd));
 
-  sync_before_requests: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  sync_before_requests: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(sync_issue && request_busy));
 
 endmodule

@@ -125,6 +125,13 @@ module bms_est_store
     end
   end
 
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // ANTENNA INTAKE
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
     logic [2:0] lane;
@@ -211,7 +218,7 @@ module bms_est_store
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store[antenna] && full[antenna][fill[antenna]]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(store[antenna] && full[antenna][fill[antenna]]));
   end
 
   // WRITE SELECT
@@ -331,7 +338,7 @@ module bms_est_store
     .rdata(sram_rdata[3])
   );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && busy));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_req && read_wait));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(start && busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(rd_req && read_wait));
 
 endmodule

@@ -85,6 +85,13 @@ module bms_hyp_accum
   logic [127:0]           sram_wdata;
   logic [127:0]           sram_rdata;
 
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic staged_gclk;
     logic held_gclk;
@@ -186,10 +193,10 @@ module bms_hyp_accum
     assign sweep_passes[lane] = passes_value;
     assign sweep_cycles[lane] = cycles_value;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_push[lane] && !held_load[lane]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(word_push[lane] && !held_load[lane]));
 
     // The lane sends no ID above 1,023, so a wrapped counter would alias IDs 0 onwards.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                      !(nrg_valid[lane] && !passes_load[lane] && !cycles_load[lane] && id_count[lane][10]));
   end
 
@@ -350,8 +357,8 @@ module bms_hyp_accum
   );
 
   // The peak detector waits for busy to fall, so a scan read never meets accumulation.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(scan_req && busy));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(scan_read && (writing || issue || zeroing)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writing && (issue || zeroing)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(scan_req && busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(scan_read && (writing || issue || zeroing)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(writing && (issue || zeroing)));
 
 endmodule

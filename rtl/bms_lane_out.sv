@@ -106,8 +106,15 @@ module bms_lane_out #(
   assign estimate_reported = estimate_valid && estimate_last;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_end |-> !sending && summary == 2'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pass_end |-> !sending && summary == 2'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    nrg_valid && final_pass && nrg_index < 5'(HYPOTHESES)
                    |-> nrg_index < 5'(LAST_PASS_ENERGIES));
 

@@ -549,6 +549,13 @@ module bms_meas_engine
                      sinr, noise,
                      4'd2, measured_slot, estimates, 15'd0, measured_trs, rsrp};
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && busy));
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(start && busy));
 
 endmodule

@@ -224,7 +224,14 @@ module bms_peak_detect
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_valid[carrier] && running && data_ready));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (scan_start & pending) == 0);
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(rd_valid[carrier] && running && data_ready));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (scan_start & pending) == 0);
 
 endmodule

@@ -795,10 +795,17 @@ module bms_regs
   );
 
   // ASSERTIONS
-  response_held: assert property (@(posedge div2_clk) disable iff (div2_rst_n !== 1'b1)
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge div2_clk) begin
+    if (!div2_rst_n) reset_seen <= 1'b1;
+  end
+
+  response_held: assert property (@(posedge div2_clk) disable iff (div2_rst_n !== 1'b1 || !reset_seen)
     s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp));
 
-  read_held: assert property (@(posedge div2_clk) disable iff (div2_rst_n !== 1'b1)
+  read_held: assert property (@(posedge div2_clk) disable iff (div2_rst_n !== 1'b1 || !reset_seen)
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata));
 
 endmodule

@@ -151,6 +151,13 @@ module bms_report (
   assign m_axis_tkeep = 8'hFF;
   assign m_axis_tvalid = buffer_valid;
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(pop && fifo_count == 0));
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !(pop && fifo_count == 0));
 
 endmodule

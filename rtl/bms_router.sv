@@ -131,6 +131,13 @@ module bms_router
   end
 
   // LANE WINDOWS
+  // The checks wait for the first reset, since a random start can hold the synchronized
+  // reset high for its first cycles. Only assertions read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [6:0]  window_slot;
     logic [3:0]  window_symbol;
@@ -288,10 +295,10 @@ module bms_router
     end
 
     // CHECKS
-    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
       arm[l] |-> state[l] == FREE);
 
-    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
       state[l] == CAPTURING |-> count <= last_index);
   end
 
