@@ -126,6 +126,7 @@ set clock_max_skew 60
 set clock_wire_layer M5
 set clock_macros {fakeram_256x64 fakeram_256x128}
 set clock_macro_pin clk
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 
 # REPAIR
 # The top's share of SLVT is low, so repair may swap thresholds.

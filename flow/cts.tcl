@@ -45,6 +45,17 @@ foreach held $held_pins {
     }
   }
   $iterm connect $nearest
+
+  # The leaf buffer was sized for its registers alone, and the SRAM's pin and
+  # wire raised the slew at all its sinks, so the buffer takes the largest size.
+  foreach net_iterm [$nearest getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set driver [$net_iterm getInst]
+      if {[[$driver getMaster] getName] in $clock_buffers} {
+        $driver swapMaster [[ord::get_db] findMaster $clock_leaf_buffer]
+      }
+    }
+  }
 }
 puts "macro clock pins: [llength $held_pins] joined to the register tree"
 
