@@ -67,3 +67,22 @@ scheme = "reset"
 from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken by the two-flop synchronizer of its own domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, added by the scan stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every report beat is whole, so tkeep is always 8'hFF, and the slave answers only OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are 32-bit words at word-aligned addresses, and the protection type changes no access"
+
+[[timing.offset]]
+name = ["u_clock_reset.u_clock_div.div2_q*", "u_clock_reset.u_clock_div.div4_q*"]
+reason = "the divider flops take div_sync and are clocked from the clk_core pin buffer on a branch of their own, about 330 ps ahead of the balanced tree, so that the divided roots start early enough for the divided trees to meet the core tree at the exchanging flops"
