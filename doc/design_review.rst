@@ -44,8 +44,9 @@ First review of the plan
        outside the 360 to 420 ps window of the FFT block.
      - high
      - RE capture flops have their own target of 390 +/- 30 ps.
-     - Clock report at SS (min and max ``clk_div2`` arrival at the RE
-       capture flops). Not yet run: needs the clock tree.
+     - Clock report at SS (``make clock-report``). The routed top gives
+       438 to 440 ps at the 106 RE capture flops, outside the window: the
+       tree does not yet give them their own target. Open.
    * - R4
      - Divider flops balanced as ordinary core sinks put the divided roots
        at 444 to 509 ps, so the RE window and the 715 ps insertion limit
@@ -53,15 +54,18 @@ First review of the plan
      - high
      - Divider flops hang on the ``clk_core`` pin buffer on a branch of
        their own.
-     - STA before the tree from divider clock pin to divided root, and the
-       first clock report. Not yet run: needs the clock tree.
+     - Clock report at SS: divider flops at 108 and 124 ps, divided roots
+       at 222 and 304 ps, clk_div2 and clk_div4 insertion 495 and 475 ps
+       (limit 715).
    * - R5
      - The east lane column is 340 um from the clock pin, so a common
        target of 390 ps cannot be met with RVT clock cells.
      - medium
      - One common target T (about 460 ps) for all exchanging sinks, LVT
        clock buffers and gates.
-     - Top clock tree run with the lane abstract. Not yet run.
+     - Clock report at SS on the routed top with the routed lanes: every
+       exchanging sink at 422 to 467 ps (T = 445 ps), lane to top skew
+       35 ps, core to divided skew at most 38 ps.
    * - R6
      - Without scaling, a wrong ID at -12 dBFS sums near 2^37 in a pass, so
        every metric saturates and the peak scan reports all IDs or none.
@@ -134,7 +138,9 @@ First review of the plan
      - medium
      - SRAM clock pins hang on the register tree. Hold buffers are counted
        in the placed-cell figure.
-     - First top clock tree run. Not yet run.
+     - Clock report at SS and FF: SRAM clock pins 17 to 37 ps from the
+       flops that drive them. The hold ECO added 82 cells to the routed
+       top, which is counted in the placed total.
 
 Second review of the plan
 -------------------------
