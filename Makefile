@@ -66,7 +66,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(VIEWS_$(1)) FORCE
 	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(SDC_$(1)) flow/open.tcl $(4),$$(LAYOUT_SETTINGS) $(6),flow/$(1).cfg.tcl,$(5))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
-	$(6) FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) \
+	FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) $(6) \
 	FLOW_MACRO_VIEWS="$(VIEWS_$(1))" \
 	  $$(call layout,$(firstword $(4)),$(BUILD)/$(1)/$(2)/$(2).log)
 endef
@@ -95,7 +95,12 @@ TREE_ENV := $(CORNERS_ENV) FLOW_CLOCK_TREE=1
 
 # The routed lane meets hold, so only the top's final stage takes its ECO.
 FINAL_INPUT_bms_lane := route
-FINAL_INPUT_bms_top := eco
+FINAL_INPUT_bms_top := eco_shift
+
+# In shift, scan_clk enters the three trees at their muxes, after the branch
+# that starts the divided roots late in func, so divided-clock flops launch
+# early into core flops. A second ECO repairs hold with the shift constraints.
+SHIFT_ECO_ENV := $(TREE_ENV) FLOW_SDC=constraints/bms_top.shift.sdc
 
 $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))\
@@ -108,6 +113,7 @@ $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),route,$(BUILD)/$(level)/groute/$(level).odb,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,$(ECO_SCRIPTS),$(ECO_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),final,$(BUILD)/$(level)/$(FINAL_INPUT_$(level))/$(level).odb,flow/final.tcl,$(FINAL_SETTINGS),$(TREE_ENV))))
+$(eval $(call layout_stage,bms_top,eco_shift,$(BUILD)/bms_top/eco/bms_top.odb,$(ECO_SCRIPTS) constraints/bms_top.shift.sdc,$(ECO_SETTINGS),$(SHIFT_ECO_ENV)))
 
 # FINAL LAYOUT
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -42,6 +42,8 @@ foreach net [$block getNets] {
 }
 
 # HOLD REPAIR
+# A database that an earlier ECO filled has no free sites until its fillers go.
+remove_fillers
 global_route -start_incremental
 set_opt_config -limit_sizing_leakage $repair_leakage_limit
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -2,7 +2,7 @@
 TIMING_DIR ?= $(BUILD)/timing
 TIMING_LANE_DIR ?= $(BUILD)/bms_lane/final
 TIMING_TOP_DIR ?= $(BUILD)/bms_top/final
-TIMING_TOP_SPEF ?= $(BUILD)/bms_top/route/bms_top.spef
+TIMING_TOP_SPEF ?= $(BUILD)/bms_top/$(FINAL_INPUT_bms_top)/bms_top.spef
 TIMING_MODES := func shift
 TIMING_CORNERS := SS FF
 
