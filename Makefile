@@ -4,7 +4,6 @@ PYTHON_EXE ?= python3
 THREADS := 8
 
 include tools/tools.mk
-include mk/timing.mk
 
 export PLATFORM_DIR
 export FLOW_DIR := $(CURDIR)/flow
@@ -232,3 +231,7 @@ top-final: $(BUILD)/bms_top/final/bms_top.gds $(BUILD)/bms_top/final/bms_top.png
 # The lane through global placement with its checks, then its last netlist
 # proved against the RTL.
 ci-flow: lane-global lane-equivalence
+
+# OWN TIMING CHECKS
+# Included last, since it reads the final stage's input.
+include mk/timing.mk
