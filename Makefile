@@ -94,12 +94,7 @@ TREE_ENV := $(CORNERS_ENV) FLOW_CLOCK_TREE=1
 
 # The routed lane meets hold, so only the top's final stage takes its ECO.
 FINAL_INPUT_bms_lane := route
-FINAL_INPUT_bms_top := eco_shift
-
-# In shift, scan_clk enters the three trees at their muxes, after the branch
-# that starts the divided roots late in func, so divided-clock flops launch
-# early into core flops. A second ECO repairs hold with the shift constraints.
-SHIFT_ECO_ENV := $(TREE_ENV) FLOW_SDC=constraints/bms_top.shift.sdc
+FINAL_INPUT_bms_top := eco
 
 $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))\
@@ -112,7 +107,6 @@ $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),route,$(BUILD)/$(level)/groute/$(level).odb,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,$(ECO_SCRIPTS),$(ECO_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),final,$(BUILD)/$(level)/$(FINAL_INPUT_$(level))/$(level).odb,flow/final.tcl,$(FINAL_SETTINGS),$(TREE_ENV))))
-$(eval $(call layout_stage,bms_top,eco_shift,$(BUILD)/bms_top/eco/bms_top.odb,$(ECO_SCRIPTS) constraints/bms_top.shift.sdc,$(ECO_SETTINGS),$(SHIFT_ECO_ENV)))
 
 # FINAL LAYOUT
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
