@@ -112,4 +112,5 @@ estimates.
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
-``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``.
+``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``,
+``r07_top_first_signoff.rst``.
