@@ -109,8 +109,19 @@ estimates.
      - 0
      - 59,790
      - 8,628
+   * - r08
+     - cde7bed
+     - both, clean build
+     - GDS, ECO, own checks
+     - +22.7
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 59,131 (top)
+     - 8,585
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
 ``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``,
-``r07_top_first_signoff.rst``.
+``r07_top_first_signoff.rst``, ``r08_clean_rebuild.rst``.

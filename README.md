@@ -18,30 +18,34 @@ mesh over the die.
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/README.rst gives
-each run's commit); bench figures from the sign-off bench run on commit
-ee5374d. SRAM timing rests on typical-only views with a 10% derate, so
-figures that include SRAM paths are estimates.
+each run's commit; r08 is the clean rebuild of both levels at cde7bed,
+measured by the project's flat timing and clock report over the top and
+all eight lane netlists with their parasitics). Bench figures come from the
+sign-off bench run on 41ac50a. SRAM timing rests on typical-only views with
+a 10% derate, so figures that include SRAM paths are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV | 813.8 ps | lane +22.0 ps, top +15.5 ps after routing | r04, r06 |
-| clk_div2, clk_div4 setup at SS | 1627.6, 3255.2 ps | met at the top after routing | r06 |
-| hold at FF | met | lane +9.6 ps; top -4.2 ps | r04, r06 |
+| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +22.7 ps flat; lane alone +28.2 ps at sign-off | r08, lane sign-off |
+| hold at FF, func | met | +7.4 ps flat; lane alone +9.3 ps at sign-off | r08, lane sign-off |
+| hold at FF, shift | met | -31.1 ps (misses) | r08 |
 | sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | bench `workload` |
 | hypotheses per pass | 12 to 24, 16 planned | 12 | bench `workload`, r01 |
 | start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | bench `workload` |
-| placed cells | about 210,000 | 306,790 (8 x 30,875 + 59,790, taps apart) | r04, r06 |
-| lane cells | about 24,000 | 28,114 synthesized | r02 |
+| placed cells | about 210,000 | 306,131 (8 x 30,875 + 59,131, taps and fill apart) | r04, r08 |
+| lane cells | about 24,000 | 28,114 synthesized | lane sign-off |
 | top logic cells | about 16,000 | 31,020 synthesized | r06 |
-| SLVT share | 28% at most | lane 10.3%, top 7.5% | r04, r06 |
+| SLVT share | 28% at most | lane 10.3%, top 6.0% | r04, r08 |
 | lane utilization, aspect | 58%, 1.5:1 | 58% at floorplan (62.2% routed), 105.408 x 71.280 um (1.48:1 on the grid) | r04 |
 | top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um, 9.936 um | r06 |
-| clk_core insertion at SS | 600 ps | lane 156 ps; top at most 504 ps | r04, r06 |
-| divided clock insertion at SS | 715 ps | clk_div2 403 to 495 ps | r06 |
-| skew within a clock | 100 ps | lane 14 ps; clk_div2 92 ps; others not yet reported | r04, r06 |
-| RE capture window, core to divided skew | 360-420 ps, 100 ps | not yet reported | |
-| static IR drop | 2.5% top, 0.5% lane | lane 0.23%; top not run | r04 |
+| clk_core insertion at SS | 600 ps | 498.2 ps | r08 |
+| divided clock insertion at SS | 715 ps | clk_div2 502.7 ps, clk_div4 485.6 ps | r08 |
+| skew within a clock at SS | 100 ps | core 32.1, div2 22.2, div4 5.0 ps | r08 |
+| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 35.9 ps (SS), 23.9 ps (FF) | r08 |
+| clk_div2 at the RE capture flops, SS | 360 to 420 ps | 448.3 to 450.0 ps (misses) | r08 |
+| static IR drop | 2.5% top, 0.5% lane | lane 0.23%; top passed its whole run (r07) | r04, r07 |
 | routing | lane M1-M6, top M1-M7 | both routed with no violation | r04, r06 |
+| sign-off | SIGNOFF PASS at every level | lane: all 26 applicable checks pass with its figures recorded; top: see open items | lane sign-off, r07 |
 
 ## What is closed and what is open
 
@@ -61,20 +65,28 @@ Closed:
   configurations (`signoff/`), and the flow from RTL to GDS for both levels
   (`Makefile`, `flow/`), with scan chains stitched by location and the lane's
   stitched netlist proved equal to its RTL.
-- The lane is routed with no violation and meets setup and hold at SS and
-  FF; its whole sign-off passes every check but gate-level simulation.
-- The top is routed with no violation and meets setup at SS.
+- The lane is routed with no violation and its whole sign-off passes
+  every check that applies (26), with its figures recorded.
+- The top is routed with no violation, meets func setup and hold at SS and
+  FF in flat timing with the lanes' own netlists, and meets every clock
+  target but the RE capture window. Its first whole sign-off (r07) passed
+  all checks but structure, LVS, shift hold and clocks; the first, second
+  and fourth have fixes since, not yet confirmed by a whole run.
 
 Open:
 
-- Hold at FF at the top misses by 4.2 ps (run r06); an ECO stage on the
-  routed database is the next step.
-- Gate-level simulation from random starts: the top's synchronized reset
-  can read 1 for its first two cycles, so an RTL assertion of the peak
-  detector fires before the bench's reset arrives (`signoff/pending`).
-- The clock report against the skew targets and the RE capture window,
-  flat timing across the hierarchy, and the top's power grid and IR drop
-  figures are not written yet.
+- Shift mode misses hold at FF (-31.1 ps in r08; 238 endpoints at
+  sign-off in r07). In shift, `scan_clk` enters the three trees at their
+  muxes, after the branch that starts the divided roots late in func, so
+  divided-clock flops launch early into core flops. A repair in the shift
+  mode alone broke func setup, so the fix waits for a repair that sees both
+  modes, or a shift clock that enters the divided trees where func does.
+- The RE capture flops land at 448 to 450 ps at SS, outside the 360 to
+  420 ps window that the FFT block balances to: the tree gives them no
+  target of their own yet.
+- The top's whole sign-off has not been rerun since r07; its figures are
+  not recorded in `runs/signoff.csv`, and `make signoff` and the hand-off
+  target are not written yet. RTL freeze is not declared.
 - Mutant survivors that no check written from the specification can
   catch. At the top: a reset term in the configuration stage
   (`bms_cfg_stage.sv:187`), redundant except in the first cycle of a core
@@ -86,9 +98,11 @@ Open:
   whose inversion costs power only; bit 3 of the pass count, which is 0 at
   12 hypotheses; and an estimate start meeting a one-cycle core reset,
   which the configuration stage's own phase assertion refuses.
+- A bench build at 12 and 24 hypotheses with a noise-only sweep (review
+  finding R10) is not scripted.
 - The locked planned sizes (`cells = 48000` per lane and `32000` at the top)
-  are twice the requirements' estimates of 24,000 and 16,000 cells; the
-  placed total (306,790) is above the requirements' 210,000.
+  are twice the requirements' estimates of 24,000 and 16,000 cells, and the
+  placed total is above the requirements' 210,000.
 
 The design is not signed off.
 
