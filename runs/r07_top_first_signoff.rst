@@ -42,4 +42,6 @@ The misses and their causes:
   saw only the shift mode's period, so it was taken out again. This stays
   open.
 
-Not rerun yet: a second whole run of the top on the rebuilt layout.
+The run's DRC, mutant, levels and record checks had not reported when
+this record was written, so the run has no verdict here. Not rerun yet: a
+second whole run of the top on the rebuilt layout.
