@@ -125,3 +125,9 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
 ``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``,
 ``r07_top_first_signoff.rst``, ``r08_clean_rebuild.rst``.
+
+Sign-off excerpts: ``signoff_bms_lane.txt`` holds the verdict lines of the
+lane's whole run at 3809e3c on the layout of r04 (the same, byte for byte,
+as r08's), which ends in SIGNOFF PASS. ``signoff_bms_top_r07.txt`` holds the
+lines of the top's first whole run (r07) that had reported when it was
+committed.

@@ -45,7 +45,7 @@ a 10% derate, so figures that include SRAM paths are estimates.
 | clk_div2 at the RE capture flops, SS | 360 to 420 ps | 448.3 to 450.0 ps (misses) | r08 |
 | static IR drop | 2.5% top, 0.5% lane | lane 0.23%; top passed its whole run (r07) | r04, r07 |
 | routing | lane M1-M6, top M1-M7 | both routed with no violation | r04, r06 |
-| sign-off | SIGNOFF PASS at every level | lane: all 26 applicable checks pass with its figures recorded; top: see open items | lane sign-off, r07 |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: not yet, see open items | runs/signoff_bms_lane.txt, r07 |
 
 ## What is closed and what is open
 
@@ -65,8 +65,9 @@ Closed:
   configurations (`signoff/`), and the flow from RTL to GDS for both levels
   (`Makefile`, `flow/`), with scan chains stitched by location and the lane's
   stitched netlist proved equal to its RTL.
-- The lane is routed with no violation and its whole sign-off passes
-  every check that applies (26), with its figures recorded.
+- The lane is routed with no violation, and its whole sign-off ends in
+  SIGNOFF PASS (27 checks, figures recorded in `runs/signoff.csv`; excerpt
+  in `runs/signoff_bms_lane.txt`).
 - The top is routed with no violation, meets func setup and hold at SS and
   FF in flat timing with the lanes' own netlists, and meets every clock
   target but the RE capture window. Its first whole sign-off (r07) passed
@@ -104,7 +105,7 @@ Open:
   are twice the requirements' estimates of 24,000 and 16,000 cells, and the
   placed total is above the requirements' 210,000.
 
-The design is not signed off.
+The lane level is signed off; the top, and so the design, is not.
 
 ## Running it
 
