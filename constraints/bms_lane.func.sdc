@@ -19,7 +19,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT REFERENCES
-# Port delays count from each clock's mean arrival at its registers, which the helper finds once the
+# Port delays count from each clock's mean arrival at its registers, which at_mean_arrival finds once the
 # tree is built, so it comes after the clocks, case analysis, drivers and loads.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
