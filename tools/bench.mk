@@ -1,6 +1,6 @@
 BENCH_TOP := bms_top_tb
 BENCH_RUNS := workload reset_core reset_div2 reset_div4 estimates saturation capture_errors commands \
-              backpressure config_latch div_sync
+              backpressure config_latch div_sync noise_sweep
 BENCH_PERIOD_NS := 0.8138
 BENCH_DIR := build/bench
 BENCH_JOBS := 4
@@ -12,7 +12,8 @@ BENCH_CASES := $(wildcard tests/cases/*.hex)
 
 # VERILATOR
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES)
-	verilator --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j $(BENCH_JOBS) \
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --assert -Wno-fatal --top-module $(BENCH_TOP) -j $(BENCH_JOBS) \
 	  --Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || (tail -20 $(BENCH_DIR)/verilator.log; exit 1)
 
