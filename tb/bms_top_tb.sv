@@ -1930,6 +1930,88 @@ module bms_top_tb;
       check_no_records("config latch");
     endtask
 
+    // NOISE-ONLY SWEEP
+    // At 12 or 24 hypotheses the last pass holds IDs 1,024 to 1,031. Were their energies added,
+    // they would land on IDs 0 to 7 and double those metrics, so each metric of IDs 0 to 7 must
+    // lie within 0.5 to 1.5 times the median metric of IDs 8 to 1,023.
+    logic [31:0] noise_metric [1024];
+
+    task take_metrics(input int carrier);
+      int unsigned start = core_cycle;
+      logic [63:0] record;
+      foreach (noise_metric[n]) noise_metric[n] = '0;
+      while (scan_records.size() < scan_count[carrier] && core_cycle - start < 40000) @(core_drive_ev);
+      foreach (scan_records[k]) begin
+        record = scan_records[k][63:0];
+        if (record[63:60] == 4'd1 && record[57:56] == 2'(carrier)) noise_metric[record[49:40]] = record[31:0];
+      end
+    endtask
+
+    task check_noise(input int carrier);
+      logic [31:0] rest [$];
+      logic [31:0] low, high;
+      longint median;
+      int outside;
+      for (int n = 8; n < 1024; n++) rest.push_back(noise_metric[n]);
+      rest.sort();
+      median = (longint'(rest[507]) + longint'(rest[508])) / 2;
+      low = noise_metric[0];
+      high = noise_metric[0];
+      for (int n = 1; n < 8; n++) begin
+        if (noise_metric[n] < low) low = noise_metric[n];
+        if (noise_metric[n] > high) high = noise_metric[n];
+      end
+      $display("note: noise_sweep H = %0d carrier %0d: IDs 0 to 7 from %0d to %0d (%.3f to %.3f of the median), %s",
+               hypotheses, carrier, low, high, real'(low) / real'(median), real'(high) / real'(median),
+               $sformatf("IDs 8 to 1023 median %0d, from %0d to %0d; bound 0.5 to 1.5 times the median", median,
+                         rest[0], rest[1015]));
+      outside = 0;
+      for (int n = 0; n < 8; n++)
+        if (2 * longint'(noise_metric[n]) > 3 * median || 2 * longint'(noise_metric[n]) < median) outside++;
+      if (outside != 0)
+        fail($sformatf("carrier %0d: %0d of IDs 0 to 7 outside 0.5 to 1.5 times the median %0d of IDs 8 to 1023",
+                       carrier, outside, median));
+    endtask
+
+    task run_noise_sweep();
+      $display("note: noise_sweep at H = %0d from bms_pkg, %0d passes", bms_pkg::HYPOTHESES, passes);
+      if (hypotheses != bms_pkg::HYPOTHESES)
+        fail($sformatf("CAPABILITY gives H = %0d, bms_pkg %0d", hypotheses, bms_pkg::HYPOTHESES));
+
+      // noise on every lane
+      expect_mark();
+      for (int lane = 0; lane < 8; lane++) configure_lane(lane);
+      for (int c = 0; c < 4; c++) clear_carrier(c);
+      for (int lane = 0; lane < 8; lane++) arm_lane(lane);
+      for (int lane = 0; lane < 8; lane++) lane_state(lane, 2'd1, "armed");
+      send_and_wait();
+      for (int lane = 0; lane < 8; lane++) wait_held(lane);
+      sweep_lanes(0, 7);
+      for (int lane = 0; lane < 8; lane++)
+        read_check(lane_addr(lane, LANE_STATUS), 32'h40, 32'h0, $sformatf("lane %0d saturation on noise", lane));
+      expect_mark();
+
+      // no detection at 1.5 times the median metric
+      for (int c = 0; c < 4; c++) begin
+        start_scan(c);
+        if (scan_count[c] != 1) fail($sformatf("vectors expect %0d detections on carrier %0d", scan_count[c] - 1, c));
+        collect_scan(c);
+      end
+      check_no_records("scans at 1.5 times the median");
+      expect_mark();
+
+      // every metric through a zero threshold
+      for (int c = 0; c < 4; c++) begin
+        start_scan(c);
+        take_metrics(c);
+        collect_scan(c);
+        check_noise(c);
+        read_check(carrier_addr(c, CARRIER_STATUS), 32'h14, 32'h0, $sformatf("carrier %0d saturation and overflow", c));
+        check_no_records($sformatf("scan of every metric of carrier %0d", c));
+      end
+      expect_mark();
+    endtask
+
     // DIVIDER SYNC
     task run_div_sync();
       read_check(STATUS_ADDR, 32'h8, 32'h0, "phase-moved bit after power-up");
@@ -2030,6 +2112,7 @@ module bms_top_tb;
       "backpressure": steps.run_backpressure();
       "config_latch": steps.run_config_latch();
       "div_sync": steps.run_div_sync();
+      "noise_sweep": steps.run_noise_sweep();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (mark_count == 0) fail("no vectors read");

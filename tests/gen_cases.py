@@ -641,6 +641,67 @@ def div_sync():
     case.write()
 
 
+def noise_sweep():
+    case = Case("noise_sweep", 19)
+    rng = case.rng
+    carriers = [
+        model.LaneConfig(8, 2, 0, 1, 512, 0, 6, 1, 6),
+        model.LaneConfig(33, 6, 17, 2, 512, 250, 6, 1, 6),
+        model.LaneConfig(71, 10, 5, 4, 512, 1200, 6, 1, 6),
+        model.LaneConfig(120, 13, 900, 1, 512, 3900, 6, 1, 6),
+    ]
+    sigma = 8192 / math.sqrt(2)
+    case.mark()
+    for lane in range(8):
+        case.lane(carriers[lane // 2])
+
+    # noise at -12 dBFS on every lane
+    beats = []
+    values = {}
+    for carrier, cfg in enumerate(carriers):
+        lanes = {}
+        for lane in (2 * carrier, 2 * carrier + 1):
+            values[lane] = planted(rng, cfg, [], sigma)
+            lanes[lane] = grid(cfg, values[lane])
+        beats += interleave(rng, cfg.slot, cfg.symbol, lanes, idle=0.02)
+    case.send(beats)
+
+    metrics = [zero() for _ in range(4)]
+    for lane in range(8):
+        cfg = carriers[lane // 2]
+        held(beats, lane, cfg, values[lane])
+        metrics[lane // 2], result = swept(metrics[lane // 2], values[lane], cfg)
+        assert not result.saturated, lane
+    case.mark()
+
+    # IDs 0 to 7 lie within 0.5 to 1.5 times the median of the rest, and above 1.5 times it
+    # when the last pass at 12 or 24 hypotheses wraps onto them
+    for carrier, cfg in enumerate(carriers):
+        rest = sorted(metrics[carrier][8:])
+        median = (rest[len(rest) // 2 - 1] + rest[len(rest) // 2]) // 2
+        assert all(median <= 2 * m <= 3 * median for m in metrics[carrier][:8]), carrier
+        for hypotheses in (12, 24):
+            wrapped = list(metrics[carrier][:8])
+            for lane in (2 * carrier, 2 * carrier + 1):
+                last = model.sweep(values[lane], cfg, hypotheses).pass_energies[-1]
+                for n in range(8):
+                    wrapped[n] += last[len(last) - 8 + n]
+            assert all(2 * m > 3 * median for m in wrapped), (carrier, hypotheses)
+
+    # no detection at 1.5 times the median metric
+    for carrier in range(4):
+        ordered = sorted(metrics[carrier])
+        median = (ordered[511] + ordered[512]) // 2
+        assert case.scan(carrier, metrics[carrier], 3 * median // 2) == 0, carrier
+    case.mark()
+
+    # every metric through a zero threshold
+    for carrier in range(4):
+        case.scan(carrier, metrics[carrier], 0)
+    case.mark()
+    case.write()
+
+
 def reset_run(name, seed, domain):
     """Setup and expectations shared by the three single-domain reset runs."""
     case = Case(name, seed)
@@ -732,6 +793,7 @@ def main():
     backpressure()
     config_latch()
     div_sync()
+    noise_sweep()
 
 
 if __name__ == "__main__":
