@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# CLOCK ROOTS
+if {[info exists clock_root_cells]} {
+  source $::env(FLOW_DIR)/clock_roots.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
