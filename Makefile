@@ -71,16 +71,16 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 endef
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl
-GLOBAL_SCRIPTS := flow/global.tcl flow/scan_stitch.tcl flow/checks.tcl
+GLOBAL_SCRIPTS := flow/global.tcl flow/clock_roots.tcl flow/scan_stitch.tcl flow/checks.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/report.tcl
 
 FLOORPLAN_SETTINGS := FLOORPLAN|MACRO PLACEMENT|PINS|ROUTING|TAPS
-GLOBAL_SETTINGS := ROUTING|SCAN|PLACEMENT
+GLOBAL_SETTINGS := ROUTING|SCAN|PLACEMENT|CLOCK ROOTS
 PLACE_SETTINGS := ROUTING|TAPS|REPAIR
 CTS_SCRIPTS := flow/cts.tcl flow/report.tcl flow/report_corners.tcl
 GROUTE_SCRIPTS := flow/groute.tcl flow/report.tcl flow/report_corners.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl flow/report_corners.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/report_corners.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/report_corners.tcl constraints/bms_top.shift.sdc
 
 CTS_SETTINGS := ROUTING|CLOCK TREE|REPAIR
 GROUTE_SETTINGS := ROUTING|CLOCK TREE|REPAIR|GLOBAL ROUTE
@@ -96,6 +96,13 @@ TREE_ENV := $(CORNERS_ENV) FLOW_CLOCK_TREE=1
 FINAL_INPUT_bms_lane := route
 FINAL_INPUT_bms_top := eco
 
+# The top's divided trees take a delayed scan clock before routing, so that
+# shift meets hold across the trees.
+GROUTE_INPUT_bms_lane := cts
+GROUTE_INPUT_bms_top := shift
+SHIFT_ENV := $(CORNERS_ENV) FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/bms_top.shift.sdc
+$(eval $(call layout_stage,bms_top,shift,$(BUILD)/bms_top/cts/bms_top.odb,flow/shift_clock.tcl constraints/bms_top.shift.sdc,ROUTING|SHIFT CLOCK,$(SHIFT_ENV)))
+
 $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(FLOORPLAN_SCRIPTS),$(FLOORPLAN_SETTINGS)))\
   $(eval $(call layout_stage,$(level),grid,$(BUILD)/$(level)/floorplan/$(level).odb,flow/grid.tcl,POWER GRID))\
@@ -103,7 +110,7 @@ $(foreach level,bms_lane bms_top,\
   $(eval $(call layout_stage,$(level),global,$(BUILD)/$(level)/scan/$(level).odb,$(GLOBAL_SCRIPTS),$(GLOBAL_SETTINGS)))\
   $(eval $(call layout_stage,$(level),place,$(BUILD)/$(level)/global/$(level).odb,$(PLACE_SCRIPTS),$(PLACE_SETTINGS)))\
   $(eval $(call layout_stage,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,$(CTS_SCRIPTS),$(CTS_SETTINGS),$(CORNERS_ENV)))\
-  $(eval $(call layout_stage,$(level),groute,$(BUILD)/$(level)/cts/$(level).odb,$(GROUTE_SCRIPTS),$(GROUTE_SETTINGS),$(TREE_ENV)))\
+  $(eval $(call layout_stage,$(level),groute,$(BUILD)/$(level)/$(GROUTE_INPUT_$(level))/$(level).odb,$(GROUTE_SCRIPTS),$(GROUTE_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),route,$(BUILD)/$(level)/groute/$(level).odb,$(ROUTE_SCRIPTS),$(ROUTE_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,$(ECO_SCRIPTS),$(ECO_SETTINGS),$(TREE_ENV)))\
   $(eval $(call layout_stage,$(level),final,$(BUILD)/$(level)/$(FINAL_INPUT_$(level))/$(level).odb,flow/final.tcl,$(FINAL_SETTINGS),$(TREE_ENV))))
@@ -152,6 +159,46 @@ $(foreach corner,$(LANE_CORNERS),$(eval $(call lane_view,$(corner))))
 
 $(BUILD)/bms_lane/final/bms_lane.lef: $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).lib)
 
+# TOP VIEWS
+# The same for the top, for chip integration, with each lane by its view of the corner.
+TOP_VIEWS := $(BUILD)/bms_top/final/bms_top.lef $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_top/final/bms_top_$(corner).lib)
+LANE_ALL_VIEWS := $(BUILD)/bms_lane/final/bms_lane.lef $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).lib)
+
+$(BUILD)/bms_top/final/views.sha: $(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) FORCE
+	$(call content_stamp,$(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(SDC_bms_top) flow/open.tcl flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_top.cfg.tcl,ROUTING)
+
+$(BUILD)/bms_top/final/bms_top.views.sdc: $(BUILD)/bms_top/final/views.sha
+	grep -v set_driving_cell $(SDC_bms_top) > $@
+
+define top_view
+$(BUILD)/bms_top/final/bms_top_$(1).lib: $(BUILD)/bms_top/final/bms_top.views.sdc
+	FLOW_LEVEL=bms_top FLOW_STAGE_DIR=$(BUILD)/bms_top/final FLOW_INPUT=$(BUILD)/bms_top/final/bms_top.odb \
+	FLOW_SDC=$(BUILD)/bms_top/final/bms_top.views.sdc FLOW_CORNERS=$(1) FLOW_CLOCK_TREE=1 FLOW_MACRO_VIEWS="$(VIEWS_bms_top)" \
+	  $$(call layout,flow/abstract.tcl,$(BUILD)/bms_top/final/abstract_$(1).log)
+endef
+$(foreach corner,$(LANE_CORNERS),$(eval $(call top_view,$(corner))))
+
+$(BUILD)/bms_top/final/bms_top.lef: $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_top/final/bms_top_$(corner).lib)
+
+# HAND-OFF
+# What chip integration takes: the merged GDS, the abstract and a timing view
+# for each corner, the netlists with their parasitics, and the constraints.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FILES := $(BUILD)/bms_top/final/bms_top.gds $(TOP_VIEWS) $(BUILD)/bms_top/final/bms_top.v \
+  $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_top/final/bms_top_$(corner).spef) \
+  $(BUILD)/bms_lane/final/bms_lane.gds $(LANE_ALL_VIEWS) $(BUILD)/bms_lane/final/bms_lane.v \
+  $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).spef) \
+  constraints/bms_top.func.sdc constraints/bms_top.shift.sdc
+
+$(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_top/final/bms_top_$(corner).spef): $(BUILD)/bms_top/final/bms_top.lef
+$(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).spef): $(BUILD)/bms_lane/final/bms_lane.lef
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $^) > SHA256SUMS
+
 # EQUIVALENCE
 $(BUILD)/bms_lane/equivalence/inputs.sha: $(BUILD)/bms_lane/global/bms_lane.odb $(BUILD)/bms_lane/synth/bms_lane.v FORCE
 	$(call content_stamp,$(BUILD)/bms_lane/global/bms_lane.v $(BUILD)/bms_lane/synth/bms_lane_ref.v tools/equivalence_job.yaml,$(EQUIV_VERSION))
@@ -184,7 +231,7 @@ $(foreach level,bms_lane bms_top,$(eval $(call floorplan_check,$(level))))
 .PHONY: lane-synth lane-floorplan lane-grid lane-scan lane-global lane-place lane-views lane-equivalence
 .PHONY: lane-cts lane-groute lane-route lane-eco lane-final
 .PHONY: top-synth top-floorplan top-grid top-scan top-global top-place ci-flow
-.PHONY: top-cts top-groute top-route top-eco top-final
+.PHONY: top-cts top-shift top-groute top-route top-eco top-final
 lane-synth: $(BUILD)/bms_lane/synth/bms_lane.v
 lane-floorplan: $(BUILD)/bms_lane/floorplan/bms_lane.odb
 lane-grid: $(BUILD)/bms_lane/grid/bms_lane.odb
@@ -214,6 +261,8 @@ top-place: $(BUILD)/bms_top/place/bms_top.odb $(BUILD)/bms_top/place/floorplan_c
 	cat $(BUILD)/bms_top/place/summary.rpt $(BUILD)/bms_top/place/summary_shift.rpt
 top-cts: $(BUILD)/bms_top/cts/bms_top.odb
 	cat $(BUILD)/bms_top/cts/summary.rpt $(BUILD)/bms_top/cts/summary_corners.rpt
+top-shift: $(BUILD)/bms_top/shift/bms_top.odb
+	grep '^shift clock' $(BUILD)/bms_top/shift/shift.log
 top-groute: $(BUILD)/bms_top/groute/bms_top.odb
 	cat $(BUILD)/bms_top/groute/summary.rpt $(BUILD)/bms_top/groute/summary_corners.rpt
 top-route: $(BUILD)/bms_top/route/bms_top.odb
@@ -225,6 +274,23 @@ top-final: $(BUILD)/bms_top/final/bms_top.gds $(BUILD)/bms_top/final/bms_top.png
 # The lane through global placement with its checks, then its last netlist
 # proved against the RTL.
 ci-flow: lane-global lane-equivalence
+
+.PHONY: top-views handoff targets signoff
+top-views: $(TOP_VIEWS)
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+	cat $<
+
+# The size, outline and threshold targets of both levels.
+targets: lane-final top-final $(BUILD)/bms_lane/place/bms_lane.odb
+	@mkdir -p $(BUILD)/checks
+	@python3 scripts/check_targets.py --platform $(PLATFORM_DIR) --lane-placed $(BUILD)/bms_lane/place/bms_lane.def \
+	  --lane $(BUILD)/bms_lane/final/bms_lane.def --top $(BUILD)/bms_top/final/bms_top.def \
+	  $(addprefix --lef ,$(filter %.lef,$(VIEWS_bms_top))) > $(BUILD)/checks/targets.txt; \
+	  status=$$?; cat $(BUILD)/checks/targets.txt; exit $$status
+
+# Everything from the RTL, the sign-off command on each level and the own checks.
+signoff:
+	scripts/signoff.sh
 
 # OWN TIMING CHECKS
 # Included last, since it reads the final stage's input.

@@ -26,9 +26,14 @@ set pin_min_distance 1                       ;# in tracks
 set pin_regions {
   {{clk_core div_sync rst_* re_*}     left   {$spine_bottom + 2.0} {$spine_top - 2.0}}
   {{s_axil_* m_axis_* irq}            top    {$edge_margin + 2 * $lane_width + $channel} {$edge_margin + 2 * $lane_width + 2 * $channel}}
-  {{scan_clk scan_mode scan_en scan_in[32] scan_in[33] scan_in[34] scan_in[35]
+  {{scan_in[32] scan_in[33] scan_in[34] scan_in[35]
     scan_out[32] scan_out[33] scan_out[34] scan_out[35]} bottom {$die_width - $edge_margin} {$die_width}}
+  {{scan_clk scan_mode scan_en}       bottom  0.0 {$edge_margin}}
 }
+
+# The shift controls enter at the west end of the south edge, the nearest
+# point of that edge to the clock muxes beside clk_core, since scan_clk's
+# latency to the muxes is timed without reconvergence credit on port paths.
 
 # The chains of both lanes of a column leave by the channel west of it, since
 # the pins are placed before the chains are stitched and cannot follow them.
@@ -109,6 +114,19 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set place_density 0.62
 set place_seed 1
 
+# CLOCK ROOTS
+# The divider flops and the three clock muxes stand beside the clock pin, on
+# the west edge with the RE capture flops, so the divided roots start early and
+# the RE capture flops can take a branch ahead of the common target.
+set clock_root_port clk_core
+set clock_root_distance 8.0
+set clock_root_cells {
+  u_clock_reset.u_clock_div.div*_q*
+  u_clock_reset.u_clock_div.u_div*_buf
+  u_clock_reset.u_*_mux.u_*
+}
+set clock_root_count 10
+
 # CHECKS
 set check_utilization_max 0.75
 set macro_orientations {
@@ -128,11 +146,33 @@ set clock_macros {fakeram_256x64 fakeram_256x128}
 set clock_macro_pin clk
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 
+# The RE capture flops are clocked ahead of the common target, at 390 ps at
+# SS. Under the 5% derates that is a late arrival of 410 ps, and the routed
+# branch came 15 ps under the placement estimate, so the estimate aims 15 ps
+# higher. The repair that follows sees the branch.
+set early_sinks u_re_capture.*
+set early_target_late 425.0
+set early_tolerance 20.0
+set early_cluster_size 24
+set early_delay_buffer BUFx4_ASAP7_75t_L
+set early_max_stages 16
+
+# SHIFT CLOCK
+# The divided trees' scan inputs are delayed until their sinks meet those of
+# the core tree in shift. The delay buffers grow more from FF to SS than the
+# trees, whose wires do not scale, so the balance is taken on the mean of the
+# FF early and SS late arrivals.
+set shift_reference_mux u_clock_reset.u_core_mux.u_mux
+set shift_balanced_muxes {u_clock_reset.u_div2_mux.u_mux u_clock_reset.u_div4_mux.u_mux}
+set shift_scan_pin A1
+set shift_delay_buffer BUFx4_ASAP7_75t_L
+set shift_max_stages 24
+
 # REPAIR
 # The top's share of SLVT is low, so repair may swap thresholds.
 set repair_leakage_limit 10
 set repair_vt_swap 1
-set repair_setup_margin 0
+set repair_setup_margin 10                   ;# the routed top came 1 ps short in flat timing with none
 set repair_hold_margin 5
 
 # GLOBAL ROUTE
@@ -145,8 +185,11 @@ set route_top_layer M7
 
 # ECO
 # The slack is read from the routed extraction, so the margin covers only
-# the wires of the new cells.
+# the wires of the new cells. Hold is repaired in both modes at once.
 set eco_hold_margin 2
+set eco_setup_margin 5
+set eco_setup_moves {size vt_swap}
+set eco_shift_sdc constraints/bms_top.shift.sdc
 
 # FILL
 set filler_cells {}

@@ -12,21 +12,54 @@ proc read_corner_spef {spef} {
 }
 
 proc report_slack {report label} {
-  foreach corner $::corners {
-    set corner_args {}
-    if {[llength $::corners] > 1} {
-      set corner_args [list -corner $corner]
+  foreach scene $::scenes {
+    set scene_args {}
+    if {[llength $::scenes] > 1} {
+      set scene_args [list -scene $scene]
     }
-    puts $report [format "%-6s corner %s  setup wns %7.1f tns %8.1f ps  hold wns %7.1f tns %8.1f ps" \
-      $label $corner [worst_slack -max {*}$corner_args] [total_negative_slack -max {*}$corner_args] \
-      [worst_slack -min {*}$corner_args] [total_negative_slack -min {*}$corner_args]]
+    puts $report [format "%-6s %-9s setup wns %7.1f tns %8.1f ps  hold wns %7.1f tns %8.1f ps" \
+      $label $scene [worst_slack -max {*}$scene_args] [total_negative_slack -max {*}$scene_args] \
+      [worst_slack -min {*}$scene_args] [total_negative_slack -min {*}$scene_args]]
   }
+}
+
+# A macro with a single view serves every corner.
+proc corner_libraries {corner} {
+  set names {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[regexp "_${corner}(_|\$)" $name] || ![regexp {_(SS|TT|FF)(_|$)} $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
 }
 
 # PARASITICS
 # Each corner reads the SPEF on its own, since one read for all corners leaves
 # the fast corner's hold a few ps off.
-read_corner_spef [file rootname $design_input].spef
+set spef [file rootname $design_input].spef
+set scenes $corners
+if {[info exists eco_shift_sdc]} {
+  set_mode func
+  read_sdc -mode func $::env(FLOW_SDC)
+}
+read_corner_spef $spef
+
+# MODES
+# Hold repair sees the shift mode as well, so that its cells never cost func
+# setup. The shift scenes exist before their constraints are read, since the
+# port references are found from the clock arrivals when the SDC is read.
+if {[info exists eco_shift_sdc]} {
+  read_spef -name routed $spef
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner] -spef routed
+    lappend scenes shift_$corner
+  }
+  read_sdc -mode shift $eco_shift_sdc
+  set_mode func
+}
 set report [open $stage_dir/eco.rpt w]
 report_slack $report before
 
@@ -41,11 +74,16 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [llength [$net getITerms]]
 }
 
-# HOLD REPAIR
+# REPAIR
 # A database that an earlier ECO filled has no free sites until its fillers go.
+# Setup takes only sizing and threshold swaps, which leave the wires where they
+# are, and hold then pads every mode.
 remove_fillers
 global_route -start_incremental
 set_opt_config -limit_sizing_leakage $repair_leakage_limit
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # LEGALIZATION
@@ -115,6 +153,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$level.spef
 read_corner_spef $stage_dir/$level.spef
+if {[info exists eco_shift_sdc]} {
+  read_spef -name routed $stage_dir/$level.spef
+}
 report_slack $report after
 set added 0
 foreach inst $changed {

@@ -85,4 +85,8 @@ reason = "registers are 32-bit words at word-aligned addresses, and the protecti
 
 [[timing.offset]]
 name = ["u_clock_reset.u_clock_div.div2_q*", "u_clock_reset.u_clock_div.div4_q*"]
-reason = "the divider flops take div_sync and are clocked from the clk_core pin buffer on a branch of their own, about 330 ps ahead of the balanced tree, so that the divided roots start early enough for the divided trees to meet the core tree at the exchanging flops"
+reason = "the divider flops take div_sync and stand beside the clk_core pin on a branch of their own, about 360 ps ahead of the balanced tree at SS, so that the divided roots start early enough for the divided trees to meet the core tree at the exchanging flops"
+
+[[timing.offset]]
+name = ["u_re_capture.*"]
+reason = "the RE capture flops take a clk_div2 branch of their own, at 390 +/- 30 ps at SS against the common target of about 420 ps, since the FFT block balances its launch to that window"
