@@ -31,14 +31,14 @@ read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design bms_top
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 read_spef $top_spef
 for {set lane 0} {$lane < 8} {incr lane} {
   read_spef -path u_lane_$lane $lane_spef
 }
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # TARGETS
 # The windows hold at SS only. At other corners their figures are printed without a verdict.

@@ -36,16 +36,18 @@ read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design bms_top
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 read_spef $top_spef
 for {set lane 0} {$lane < 8} {incr lane} {
   read_spef -path u_lane_$lane $lane_spef
 }
+
+# CONSTRAINTS
+# The port references are found from the clock arrivals when the SDC is read, so it comes after the
+# parasitics, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_parasitic_annotation
 file mkdir $report_dir
 report_parasitic_annotation -report_unannotated > $report_dir/annotation_${mode}_$corner.rpt
