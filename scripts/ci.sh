@@ -29,6 +29,9 @@ step model python3 -m pytest -q tests/test_model.py
 step bench_four_state make -f tools/bench.mk bench-sim
 step reset_four_state make -f tools/checks.mk check-four-state
 
+# NOISE-ONLY SWEEP AT 12 AND 24 HYPOTHESES
+step noise_sweep make -f tools/noise.mk noise-sweep
+
 # SIGN-OFF, FUNCTION
 step lock signoff lock
 step top_function signoff run signoff/bms_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
