@@ -44,28 +44,28 @@ First review of the plan
        outside the 360 to 420 ps window of the FFT block.
      - high
      - RE capture flops have their own target of 390 +/- 30 ps.
-     - Clock report at SS (``make clock-report``). The routed top gives
-       438 to 440 ps at the 106 RE capture flops, outside the window: the
-       tree does not yet give them their own target. Open.
+     - Clock report at SS (``make clock-report``). The RE capture flops
+       are held off the ``clk_div2`` tree and take a branch of their own
+       from its root (run r09): 380 to 385 ps at the 106 flops.
    * - R4
      - Divider flops balanced as ordinary core sinks put the divided roots
        at 444 to 509 ps, so the RE window and the 715 ps insertion limit
        are missed.
      - high
      - Divider flops hang on the ``clk_core`` pin buffer on a branch of
-       their own.
-     - Clock report at SS: divider flops at 108 and 124 ps, divided roots
-       at 222 and 304 ps, clk_div2 and clk_div4 insertion 495 and 475 ps
-       (limit 715).
+       their own, fixed beside the pin with the three clock muxes.
+     - Clock report at SS (run r09): divider flops at 25 and 49 ps,
+       divided roots at 166 and 184 ps, clk_div2 and clk_div4 insertion
+       468 and 444 ps (limit 715).
    * - R5
      - The east lane column is 340 um from the clock pin, so a common
        target of 390 ps cannot be met with RVT clock cells.
      - medium
      - One common target T (about 460 ps) for all exchanging sinks, LVT
        clock buffers and gates.
-     - Clock report at SS on the routed top with the routed lanes: every
-       exchanging sink at 422 to 467 ps (T = 445 ps), lane to top skew
-       35 ps, core to divided skew at most 38 ps.
+     - Clock report at SS on the routed top with the routed lanes (run
+       r09): every exchanging sink at 401 to 461 ps (T = 431 ps), lane to
+       top skew 29 ps, core to divided skew at most 60 ps.
    * - R6
      - Without scaling, a wrong ID at -12 dBFS sums near 2^37 in a pass, so
        every metric saturates and the peak scan reports all IDs or none.
@@ -112,8 +112,10 @@ First review of the plan
      - The lane sends no ID above 1,023. The hypothesis accumulator
        asserts that none reaches it.
      - Lane assertion on the derived ID. Sign-off goals on
-       ``sweep_hypotheses`` and ``sweep_spare_hypotheses``. A bench build
-       at H = 12 and H = 24 is not yet scripted.
+       ``sweep_hypotheses`` and ``sweep_spare_hypotheses``.
+       ``make -f tools/noise.mk noise-sweep`` builds the bench at H = 12
+       and H = 24 and runs ``noise_sweep``: no detection, and IDs 0 to 7
+       at 0.85 to 1.13 times the median metric of the rest at both sizes.
    * - R11
      - ``cfg_*`` launched on ``clk_div2`` stays valid for two core cycles,
        so a lane takes each write and command twice.
@@ -138,9 +140,11 @@ First review of the plan
      - medium
      - SRAM clock pins hang on the register tree. Hold buffers are counted
        in the placed-cell figure.
-     - Clock report at SS and FF: SRAM clock pins 17 to 37 ps from the
-       flops that drive them. The hold ECO added 82 cells to the routed
-       top, which is counted in the placed total.
+     - Clock report at SS and FF (run r09): SRAM clock pins 9 to 29 ps
+       (SS) and 6 to 21 ps (FF) from the flops that drive them, with no
+       SRAM pin on a clock gate's net. The ECO, which pads hold in func and
+       shift at once, added 1,125 cells to the routed top, counted in the
+       placed total.
 
 Second review of the plan
 -------------------------

@@ -53,11 +53,22 @@ Scan
   the dividers and the reset synchronizers. ``scan_en`` high shifts.
 * 36 chains: chains 4L to 4L + 3 run through lane L, chains 32 to 35 through
   the top logic.
+* ``scan_clk``, ``scan_mode`` and ``scan_en`` sit at the west end of the
+  south edge, nearest the clock muxes beside ``clk_core``. The tester's
+  port timing in shift counts from the mean ``scan_clk`` arrival at the
+  registers, so a late ``scan_clk`` at the pin moves every shift port
+  budget with it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds, for each level, the GDS, the LEF, the Liberty views
-at SS and FF, the netlist, the SPEF and the SDC of both modes. The lane's
-views are those of the partition placed eight times. The views are built
-from the committed sources and are not kept in the repository.
+``make handoff`` collects in ``build/handoff`` the merged GDS, the LEF, a
+Liberty view and a SPEF at each of SS, TT and FF, and the netlist of each
+level, with the top's constraints of both modes and a SHA-256 list. Each
+Liberty view is written in a session of its own, from the constraints
+without their driving cells, so the fast view keeps its own clock-to-output
+delays. The lane's views are those of the partition placed eight times. The
+constraints take their port references from the sign-off command's SDC
+helper (``/opt/signoff/sdc.tcl``), which must be present where they are
+read. The views are built from the committed sources and are not kept in
+the repository.

@@ -312,6 +312,31 @@ dividers are bypassed and all three trees carry ``scan_clk``.
        exchanging flops
      - 100 ps at most
 
+The divider flops, the buffers that start the divided clocks and the three
+clock muxes are fixed beside the ``clk_core`` pin before placement, so the
+divided roots start early and the RE capture flops gather next to them.
+Each clock then gets a tree of its own. The tree builder knows one target
+for each clock, so two groups of sinks are held off the trees while they
+are built:
+
+* The RE capture flops take a ``clk_div2`` branch of their own from the
+  root. A leaf buffer drives every 24 flops, and delay buffers go in ahead
+  of the leaf buffers until the flops' late arrival in the placement
+  estimate reaches 425 ps at SS. Routed, that is about 400 ps.
+* Each SRAM clock pin is joined to the leaf of the nearest register on its
+  clock. Clock gates sit higher in the tree and are passed over, since
+  their nets would clock the SRAM early.
+
+In shift, ``scan_clk`` enters all three trees at their muxes, behind the
+dividers. The divided trees were balanced in func with the divider's delay
+ahead of them, so their scan inputs take delay buffers until their
+registers meet those of the core tree at FF. ``scan_clk``, ``scan_mode``
+and ``scan_en`` enter at the west end of the south edge, the point of that
+edge nearest the muxes. Port paths in shift count from the mean arrival
+of ``scan_clk`` with no reconvergence credit, so every picosecond of
+``scan_clk`` latency costs hold margin at the port registers under the 5%
+derates.
+
 Floorplan
 ---------
 
