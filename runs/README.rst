@@ -120,14 +120,27 @@ estimates.
      - 0
      - 59,131 (top)
      - 8,585
+   * - r09
+     - 4ce3cf5
+     - top, clock roots at the pin
+     - GDS, two-mode ECO, sign-off
+     - +22.8
+     - 0
+     - +7.4 (FF), shift +5.1 (SS)
+     - 0
+     - 0
+     - 64,233 (top)
+     - 8,748
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
 ``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``,
-``r07_top_first_signoff.rst``, ``r08_clean_rebuild.rst``.
+``r07_top_first_signoff.rst``, ``r08_clean_rebuild.rst``,
+``r09_clock_roots_and_shift.rst``.
 
 Sign-off excerpts: ``signoff_bms_lane.txt`` holds the verdict lines of the
 lane's whole run at 3809e3c on the layout of r04 (the same, byte for byte,
-as r08's), which ends in SIGNOFF PASS. ``signoff_bms_top_r07.txt`` holds the
-lines of the top's first whole run (r07) that had reported when it was
-committed.
+as r08's and r09's), which ends in SIGNOFF PASS. ``signoff_bms_top.txt``
+holds the top's whole run on the layout of r09, and
+``signoff_bms_top_r07.txt`` the lines of the top's first whole run (r07)
+that had reported when it was committed.
