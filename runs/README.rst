@@ -138,9 +138,18 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r07_top_first_signoff.rst``, ``r08_clean_rebuild.rst``,
 ``r09_clock_roots_and_shift.rst``.
 
-Sign-off excerpts: ``signoff_bms_lane.txt`` holds the verdict lines of the
-lane's whole run at 3809e3c on the layout of r04 (the same, byte for byte,
-as r08's and r09's), which ends in SIGNOFF PASS. ``signoff_bms_top.txt``
+Sign-off excerpts: ``signoff_bms_lane.txt`` holds the lane's whole run on
+the layout built for r09 (the same, byte for byte, as r04's and r08's),
+which ends in SIGNOFF PASS, as the run at 3809e3c on r04 did. ``signoff_bms_top.txt``
 holds the top's whole run on the layout of r09, and
 ``signoff_bms_top_r07.txt`` the lines of the top's first whole run (r07)
 that had reported when it was committed.
+
+RTL freeze
+----------
+
+The RTL is frozen at 627f9c3 from r09 on. The floorplan gives the outlines:
+``bms_lane`` 105.408 x 71.280 um and ``bms_top`` 515.376 x 257.580 um. A
+later RTL change names its reason (a report, a review finding or a failing
+test) in its commit and in the record of the run that follows it.
+

@@ -77,3 +77,9 @@ The lane's passing whole run was made in an earlier build folder. The lane
 rebuilt here is the same, byte for byte in its DEF and views, but the
 check wants the lane's own run on this GDS, so the lane's whole sign-off is
 run again here, and then the top's.
+
+Own checks on the same layout: the scan shift through all 36 chains of the
+routed netlists passed (2,798 shift cycles, 58,439 bits checked), and
+``make targets`` passed every target but the placed-cell total (311,233
+against about 210,000), which stands in ``signoff/pending``.
+

@@ -66,7 +66,8 @@ Closed:
   (`make -f tools/noise.mk noise-sweep`, design review R10): no detection,
   and IDs 0 to 7 within 0.85 to 1.13 times the median metric of the rest.
 - The project's own checks: no unknown control output after reset in four
-  states, a scan shift through all 36 chains, the clock report and flat
+  states, a scan shift through all 36 chains of the placed (in CI) and
+  routed netlists, the clock report and flat
   timing at SS and FF in both modes, and the targets that sign-off does not
   measure (`make targets`).
 - Constraints for both levels and modes (`constraints/`), sign-off
