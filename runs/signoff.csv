@@ -29,7 +29,7 @@ bms_top,exceptions,7
 bms_top,hold_slack_ns,0.004697
 bms_top,max_delays_ns,0.8138
 bms_top,period_ns,0.8138
-bms_top,power_mw,146.724
+bms_top,power_mw,200.302
 bms_top,setup_slack_ns,0.027387
 bms_top,sweep_cycles_per_pass,256
 bms_top,sweep_hypotheses,1032
