@@ -65,8 +65,8 @@ The two-mode ECO added 1,125 cells, most of them hold buffers on port
 paths in shift (RE bus, AXI4-Lite and reset inputs), whose func budgets
 have hundreds of ps to spare.
 
-The top's whole sign-off on this layout (``runs/signoff_bms_top.txt``, 70
-minutes at -j 8, recorded into ``runs/signoff.csv``) passed 28 checks,
+The top's first whole sign-off on this layout (70 minutes at -j 8,
+recorded into ``runs/signoff.csv``) passed 28 checks,
 among them slack in both modes at every corner (setup +27.4 ps, hold
 +4.7 ps at worst), clocks, LVS, DRC, IR drop and mutants. It failed one:
 
@@ -75,8 +75,18 @@ among them slack in both modes at every corner (setup +27.4 ps, hold
 
 The lane's passing whole run was made in an earlier build folder. The lane
 rebuilt here is the same, byte for byte in its DEF and views, but the
-check wants the lane's own run on this GDS, so the lane's whole sign-off is
-run again here, and then the top's.
+check wants the lane's own run on this GDS. The lane's whole sign-off was
+run again here (SIGNOFF PASS, 27 checks, 24 minutes at -j 6), and then the
+top's (85 minutes at -j 8). That second run passed levels and 28 other
+checks, and failed one:
+
+    FAIL  record       22 of 23 items passed, 0 s
+            fail power_mw: 200.3, recorded as 146.72 (within 2.93)
+
+With the lane's run found, each of the eight lanes counts with the 6.7 mW
+of its own run, which the first run had left out. The power figure was
+recorded again (``--only power --record``), and a third whole run of the
+top followed. ``runs/signoff_bms_top.txt`` holds the second run.
 
 Own checks on the same layout: the scan shift through all 36 chains of the
 routed netlists passed (2,798 shift cycles, 58,439 bits checked), and

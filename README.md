@@ -47,7 +47,7 @@ are estimates.
 | clk_div2 at the RE capture flops, SS | 360 to 420 ps | 392.4 to 396.8 ps | r09 |
 | static IR drop | 2.5% top, 0.5% lane | lane 0.23%; top passed its whole run | r04, r09 |
 | routing | lane M1-M6, top M1-M7 | both routed with no violation | r04, r09 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF FAIL on `levels` alone (28 checks pass) | runs/signoff_bms_lane.txt, runs/signoff_bms_top.txt |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: its second whole run failed only `record`, on power, since re-recorded (see r09) | runs/signoff_bms_lane.txt, runs/signoff_bms_top.txt |
 
 ## What is closed and what is open
 
@@ -79,11 +79,13 @@ Closed:
   collects GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists and
   constraints for chip integration.
 - The lane's whole sign-off ends in SIGNOFF PASS (27 checks; excerpt in
-  `runs/signoff_bms_lane.txt`). The top's: 28 checks pass on the layout of r09
-  (`runs/signoff_bms_top.txt`), slack in both modes at every corner,
-  clocks, LVS, DRC and IR drop among them. `levels` fails: the lane's
-  passing whole run was made in an earlier build folder, and the check
-  wants a run of the lane's own on the GDS that the top reads.
+  `runs/signoff_bms_lane.txt`). The top's second whole run on the
+  layout of r09 (`runs/signoff_bms_top.txt`) passed 29 checks, slack in
+  both modes at every corner, clocks, LVS, DRC, IR drop and levels among
+  them, and failed `record` alone: with the lane's own run found, power
+  counts the eight lanes' 6.7 mW each, which the first run had left out.
+  The power figure was recorded again; a third whole run was under way
+  when these figures were committed.
 
 Open:
 
