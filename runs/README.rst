@@ -141,7 +141,7 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 Sign-off excerpts: ``signoff_bms_lane.txt`` holds the lane's whole run on
 the layout built for r09 (the same, byte for byte, as r04's and r08's),
 which ends in SIGNOFF PASS, as the run at 3809e3c on r04 did. ``signoff_bms_top.txt``
-holds the top's second whole run on the layout of r09 (see r09), and
+holds the top's third whole run on the layout of r09 (see r09), and
 ``signoff_bms_top_r07.txt`` the lines of the top's first whole run (r07)
 that had reported when it was committed.
 

@@ -86,7 +86,9 @@ checks, and failed one:
 With the lane's run found, each of the eight lanes counts with the 6.7 mW
 of its own run, which the first run had left out. The power figure was
 recorded again (``--only power --record``), and a third whole run of the
-top followed. ``runs/signoff_bms_top.txt`` holds the second run.
+top followed (``runs/signoff_bms_top.txt``). It ended in
+
+    SIGNOFF PASS bms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks on the same layout: the scan shift through all 36 chains of the
 routed netlists passed (2,798 shift cycles, 58,439 bits checked), and

@@ -47,7 +47,7 @@ are estimates.
 | clk_div2 at the RE capture flops, SS | 360 to 420 ps | 392.4 to 396.8 ps | r09 |
 | static IR drop | 2.5% top, 0.5% lane | lane 0.23%; top passed its whole run | r04, r09 |
 | routing | lane M1-M6, top M1-M7 | both routed with no violation | r04, r09 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: its second whole run failed only `record`, on power, since re-recorded (see r09) | runs/signoff_bms_lane.txt, runs/signoff_bms_top.txt |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (30 checks) | runs/signoff_bms_lane.txt, runs/signoff_bms_top.txt |
 
 ## What is closed and what is open
 
@@ -79,13 +79,10 @@ Closed:
   collects GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists and
   constraints for chip integration.
 - The lane's whole sign-off ends in SIGNOFF PASS (27 checks; excerpt in
-  `runs/signoff_bms_lane.txt`). The top's second whole run on the
-  layout of r09 (`runs/signoff_bms_top.txt`) passed 29 checks, slack in
-  both modes at every corner, clocks, LVS, DRC, IR drop and levels among
-  them, and failed `record` alone: with the lane's own run found, power
-  counts the eight lanes' 6.7 mW each, which the first run had left out.
-  The power figure was recorded again; a third whole run was under way
-  when these figures were committed.
+  `runs/signoff_bms_lane.txt`). The top's third whole run on the
+  layout of r09 ends in SIGNOFF PASS (`runs/signoff_bms_top.txt`), with
+  slack in both modes at every corner, clocks, LVS, DRC, IR drop, levels
+  and the recorded figures among its checks.
 
 Open:
 
@@ -114,7 +111,8 @@ Open:
 - `make signoff` has not yet been run from a clean checkout in one piece;
   its parts were run one by one on the layout of r09.
 
-The lane level is signed off. The top is not, so neither is the design.
+Both levels end in SIGNOFF PASS on the layout of r09. The placed-cell
+total still misses the requirements' figure (see Open).
 
 ## RTL freeze
 
