@@ -322,7 +322,7 @@ are built:
 * The RE capture flops take a ``clk_div2`` branch of their own from the
   root. A leaf buffer drives every 24 flops, and delay buffers go in ahead
   of the leaf buffers until the flops' late arrival in the placement
-  estimate reaches 425 ps at SS. Routed, that is about 400 ps.
+  estimate reaches 425 ps at SS. Routed, that is 392 to 397 ps (run r09).
 * Each SRAM clock pin is joined to the leaf of the nearest register on its
   clock. Clock gates sit higher in the tree and are passed over, since
   their nets would clock the SRAM early.
