@@ -20,3 +20,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: 105.408 x 71.280 um, from 58% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 7514

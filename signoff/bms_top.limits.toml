@@ -84,3 +84,8 @@ max = 1023
 figure = "sweep_cycles_per_pass"
 value = "bench_sweep_cycles / bench_sweep_passes"
 max = 256
+
+# Outline at RTL freeze: 515.376 x 257.580 um, the 2:1 rectangle around two rows of four lanes and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 132751
