@@ -39,6 +39,10 @@ endef
 # is searched for them and the stage fails.
 LAYOUT_SETTINGS = $(LAYOUT_VERSION) $(THREADS) $(FLOW_CHECKS)
 
+# Commands and options that only this router knows, sourced by every layout
+# session after its design is read.
+export FLOW_TOOL_SETTINGS := tools/layout_settings.tcl
+
 # $(call layout,script,log)
 define layout
 	laypnr -exit $(1) > $(2) 2>&1 || { grep -E '^\[ERROR|^Error|check failed' $(2) | head -20; tail -5 $(2); false; }
@@ -50,7 +54,9 @@ endef
 # it runs in the real folder with its inputs one level below.
 # The control rule, which looks for pulses on clocks and resets, holds only
 # for a design with one clock.
-# $(call check_equivalence,level,netlist,folder,clocks,removed port)
+# A point left undecided is never a pass, so the report must also show the
+# verdict and no open compare point.
+# $(call check_equivalence,level,netlist,folder,clocks,removed port,macro libs)
 define check_equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
 	cp $(BUILD)/$(1)/synth/$(1)_ref.v $(3)/in/ref.v
@@ -60,8 +66,9 @@ define check_equivalence
 	  -e 's/^(\s*)output (\[\d+:\d+\] )?$(5);/$$1wire $$2$(5);/m' $(2) > $(3)/in/net.v
 	sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(4)|g" -e 's|@THREADS@|$(THREADS)|g' \
 	  -e 's|@CONTROL_RULE@|$(if $(word 2,$(4)),off,on)|' \
-	  -e "s|@LIBS@|$(foreach lib,$(SS_LIBS),'$(lib)',)|; s|,\]|]|" tools/equivalence_job.yaml > $(3)/job.yaml
+	  -e "s|@LIBS@|$(foreach lib,$(SS_LIBS) $(6),'$(lib)',)|; s|,\]|]|" tools/equivalence_job.yaml > $(3)/job.yaml
 	cd $$(realpath $(3)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; false; }
+	grep -q '"verdict":"EQUIVALENT"' $(3)/eqcheck.json && ! grep -q '"open":[1-9]' $(3)/eqcheck.json
 	tail -3 $(3)/eqcheck.log
 endef
