@@ -62,7 +62,7 @@ $(BUILD)/bms_top/synth/bms_top.v: $(BUILD)/bms_top/synth/inputs.sha
 # $(6) its environment
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(VIEWS_$(1)) FORCE
-	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(SDC_$(1)) flow/open.tcl $(4),$$(LAYOUT_SETTINGS) $(6),flow/$(1).cfg.tcl,$(5))
+	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(SDC_$(1)) flow/open.tcl $(FLOW_TOOL_SETTINGS) $(4),$$(LAYOUT_SETTINGS) $(6),flow/$(1).cfg.tcl,$(5))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) $(6) \
@@ -144,7 +144,7 @@ $(foreach level,bms_lane bms_top,$(eval $(call final_layout,$(level))))
 # Written from the routed lane, one corner per session, from the constraints
 # without their driving cells.
 $(BUILD)/bms_lane/final/views.sha: $(BUILD)/bms_lane/final/bms_lane.odb FORCE
-	$(call content_stamp,$(BUILD)/bms_lane/final/bms_lane.odb $(SDC_bms_lane) flow/open.tcl flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
+	$(call content_stamp,$(BUILD)/bms_lane/final/bms_lane.odb $(SDC_bms_lane) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
 
 $(BUILD)/bms_lane/final/bms_lane.views.sdc: $(BUILD)/bms_lane/final/views.sha
 	grep -v set_driving_cell $(SDC_bms_lane) > $@
@@ -165,7 +165,7 @@ TOP_VIEWS := $(BUILD)/bms_top/final/bms_top.lef $(foreach corner,$(LANE_CORNERS)
 LANE_ALL_VIEWS := $(BUILD)/bms_lane/final/bms_lane.lef $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).lib)
 
 $(BUILD)/bms_top/final/views.sha: $(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) FORCE
-	$(call content_stamp,$(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(SDC_bms_top) flow/open.tcl flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_top.cfg.tcl,ROUTING)
+	$(call content_stamp,$(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(SDC_bms_top) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_top.cfg.tcl,ROUTING)
 
 $(BUILD)/bms_top/final/bms_top.views.sdc: $(BUILD)/bms_top/final/views.sha
 	grep -v set_driving_cell $(SDC_bms_top) > $@
@@ -205,6 +205,17 @@ $(BUILD)/bms_lane/equivalence/inputs.sha: $(BUILD)/bms_lane/global/bms_lane.odb 
 
 $(BUILD)/bms_lane/equivalence/passed: $(BUILD)/bms_lane/equivalence/inputs.sha
 	$(call check_equivalence,bms_lane,$(BUILD)/bms_lane/global/bms_lane.v,$(BUILD)/bms_lane/equivalence/run,'clk_core',scan_out)
+	touch $@
+
+# The top, from its final netlist, or in CI from its placed one
+TOP_CLOCKS := 'clk_core', 'scan_clk'
+TOP_EQUIVALENCE_STAGE ?= final
+TOP_EQUIVALENCE_DIR := $(BUILD)/bms_top/equivalence_$(TOP_EQUIVALENCE_STAGE)
+$(TOP_EQUIVALENCE_DIR)/inputs.sha: $(BUILD)/bms_top/$(TOP_EQUIVALENCE_STAGE)/bms_top.odb $(BUILD)/bms_top/synth/bms_top.v FORCE
+	$(call content_stamp,$(BUILD)/bms_top/$(TOP_EQUIVALENCE_STAGE)/bms_top.v $(BUILD)/bms_top/synth/bms_top_ref.v tools/equivalence_job.yaml,$(EQUIV_VERSION))
+
+$(TOP_EQUIVALENCE_DIR)/passed: $(TOP_EQUIVALENCE_DIR)/inputs.sha
+	$(call check_equivalence,bms_top,$(BUILD)/bms_top/$(TOP_EQUIVALENCE_STAGE)/bms_top.v,$(TOP_EQUIVALENCE_DIR)/run,$(TOP_CLOCKS),scan_out,$(MACRO_LIBS))
 	touch $@
 
 # SHIFT MODE
@@ -251,6 +262,8 @@ lane-eco: $(BUILD)/bms_lane/eco/bms_lane.odb
 lane-final: $(BUILD)/bms_lane/final/bms_lane.gds $(BUILD)/bms_lane/final/bms_lane.png lane-views
 lane-views: $(LANE_VIEWS)
 lane-equivalence: $(BUILD)/bms_lane/equivalence/passed
+.PHONY: top-equivalence
+top-equivalence: $(TOP_EQUIVALENCE_DIR)/passed
 top-synth: $(BUILD)/bms_top/synth/bms_top.v
 top-floorplan: $(BUILD)/bms_top/floorplan/bms_top.odb
 top-grid: $(BUILD)/bms_top/grid/bms_top.odb
@@ -288,9 +301,30 @@ targets: lane-final top-final $(BUILD)/bms_lane/place/bms_lane.odb
 	  $(addprefix --lef ,$(filter %.lef,$(VIEWS_bms_top))) > $(BUILD)/checks/targets.txt; \
 	  status=$$?; cat $(BUILD)/checks/targets.txt; exit $$status
 
+# The cells of each level by the stage that added them.
+STAGES_bms_lane := floorplan global place cts groute route
+STAGES_bms_top := floorplan global place cts shift groute route eco
+LEFS_bms_lane :=
+LEFS_bms_top := $(filter %.lef,$(VIEWS_bms_top))
+
+.PHONY: cell-account
+cell-account: $(BUILD)/checks/cells_bms_lane.txt $(BUILD)/checks/cells_bms_top.txt
+	cat $^
+
+define cell_account
+$(BUILD)/checks/cells_$(1).txt: $(foreach stage,$(STAGES_$(1)),$(BUILD)/$(1)/$(stage)/$(1).odb) scripts/cell_account.py
+	@mkdir -p $$(@D)
+	python3 scripts/cell_account.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(LEFS_$(1))) --title "$(1)" \
+	  $(foreach stage,$(STAGES_$(1)),--stage $(stage)=$(BUILD)/$(1)/$(stage)/$(1).def) > $$@.next
+	mv $$@.next $$@
+endef
+$(foreach level,bms_lane bms_top,$(eval $(call cell_account,$(level))))
+
 # Everything from the RTL, the sign-off command on each level and the own checks.
 signoff:
 	scripts/signoff.sh
+
+include mk/pictures.mk
 
 # OWN TIMING CHECKS
 # Included last, since it reads the final stage's input.

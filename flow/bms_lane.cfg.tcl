@@ -73,7 +73,7 @@ set clock_macros {}
 set repair_leakage_limit 2
 set repair_vt_swap 0
 set repair_setup_margin 0
-set repair_hold_margin 10                    ;# for flat timing at the top
+set repair_hold_margin 14                    ;# for flat timing at the top
 
 # GLOBAL ROUTE
 set route_layer_adjustment 0.25

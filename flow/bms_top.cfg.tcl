@@ -184,9 +184,10 @@ set route_bottom_layer M2
 set route_top_layer M7
 
 # ECO
-# The slack is read from the routed extraction, so the margin covers only
-# the wires of the new cells. Hold is repaired in both modes at once.
-set eco_hold_margin 2
+# The slack is read from the routed extraction. Hold is repaired in both modes
+# at once, and its margin covers the gap to sign-off's own extraction, which
+# read hold 2.7 ps under the flat timing in r09.
+set eco_hold_margin 5
 set eco_setup_margin 5
 set eco_setup_moves {size vt_swap}
 set eco_shift_sdc constraints/bms_top.shift.sdc

@@ -169,7 +169,7 @@ if {$repair_vt_swap} {
 } else {
   repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
 }
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $repair_hold_margin {*}$hold_repair_options
 
 # DETAILED PLACEMENT
 detailed_placement

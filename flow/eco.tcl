@@ -84,7 +84,7 @@ set_opt_config -limit_sizing_leakage $repair_leakage_limit
 if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # LEGALIZATION
 # Every cell that repair left alone is locked, so only new and resized cells

@@ -16,7 +16,7 @@ if {$repair_vt_swap} {
 } else {
   repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
 }
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $repair_hold_margin {*}$hold_repair_options
 
 # PORT BUFFERS
 # Every input that switches needs a buffer of its own. Repair takes some of

@@ -64,3 +64,14 @@ if {[info exists extra_layer_rc]} {
   }
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG* SDF*}
+
+# The delay cells are freed from the weak cells' bar, so that hold repair puts
+# one where a chain of small buffers would stand.
+unset_dont_use {HB*xp67_ASAP7*}
+
+# TOOL SETTINGS
+# Settings that only the installed router knows are kept with the tool notes.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+  source $::env(FLOW_TOOL_SETTINGS)
+}

@@ -40,8 +40,9 @@ step lane_function signoff run signoff/bms_lane.toml --only lock,design,bench -j
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE
 step lane_flow make ci-flow
 
-# PLACEMENT OF BOTH LEVELS AND THEIR FLOORPLAN CHECKS
+# PLACEMENT OF BOTH LEVELS AND THEIR FLOORPLAN CHECKS, EQUIVALENCE OF THE PLACED TOP
 step placement make lane-place top-place
+step top_equivalence make top-equivalence TOP_EQUIVALENCE_STAGE=place
 
 # SCAN SHIFT THROUGH EVERY CHAIN OF THE PLACED NETLISTS
 step scan_shift make -f tools/checks.mk check-scan-shift

@@ -59,6 +59,54 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
+# WORST PATHS
+# One line a path, with the classes that bear on it: a port, an SRAM read or write, the lane
+# boundary, or a launch and capture on different clocks.
+proc path_classes {path_end} {
+  set classes {}
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  foreach {pin role} [list $start read $end write] {
+    if {[get_property $pin is_port]} {
+      lappend classes port
+    } elseif {[string match fakeram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend classes "SRAM $role"
+    }
+  }
+  regexp {^(u_lane_\d+)/} [get_full_name $start] -> start_lane
+  regexp {^(u_lane_\d+)/} [get_full_name $end] -> end_lane
+  if {[info exists start_lane] != [info exists end_lane]
+      || ([info exists start_lane] && $start_lane ne $end_lane)} {
+    lappend classes "lane boundary"
+  }
+  set start_clock [get_property $path_end startpoint_clock]
+  set end_clock [get_property $path_end endpoint_clock]
+  if {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] ne [get_name $end_clock]} {
+    lappend classes "[get_name $start_clock] to [get_name $end_clock]"
+  }
+  if {$classes eq {}} {
+    set classes [list "within one clock"]
+  }
+  return [join $classes ", "]
+}
+
+set worst [open $report_dir/worst_${mode}_$corner.rpt w]
+foreach {delay check} {max setup min hold} {
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack]
+  puts $worst "$mode $corner $check, ten worst endpoints"
+  foreach path_end [lrange $path_ends 0 9] {
+    set clocks [lmap clock [list [get_property $path_end startpoint_clock] [get_property $path_end endpoint_clock]] {
+      expr {$clock eq "" ? "-" : [get_name $clock]}
+    }]
+    puts $worst [format "%8.1f  %-60s %-60s %-19s %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+      [join $clocks " > "] [path_classes $path_end]]
+  }
+  puts $worst ""
+}
+close $worst
+
 # SUMMARY
 # The worst slack is printed as found, positive or not, and its sign decides the result.
 set setup_worst [worst_slack -max]
