@@ -191,7 +191,7 @@ Lane L (0 to 7) has its registers at 0x0100 + 0x40 L.
    * - 0x0C
      - ``RE_COUNT``
      - RW
-     - [9:0] REs to capture, 2 to 512 (reset 512)
+     - [9:0] REs to capture, 2 to 512, or 0 (see Capture; reset 512)
    * - 0x10
      - ``M0``
      - RW
@@ -373,6 +373,12 @@ with the armed slot and symbol. The capture starts with the RE at
 While the state is held, the router does not write the memory. A new
 symbol can be captured only after release and a new arm.
 
+An ``re_count`` of 0 is taken as a capture of 1,024 REs. The capture memory
+holds 512, so REs 512 to 1,023 overwrite REs 0 to 511, and the sweep and
+any estimate of the held symbol read the first word alone (W = 1). That word
+holds REs 512 and 513 of the capture, descrambled as the sequence indices
+m0 and m0 + 1.
+
 Shared resources
 ----------------
 
@@ -423,6 +429,12 @@ holds until it is taken.
      - 2 (last)
      - [31:16] freq_phase, [15:0] timing_phase
 
+The peak scan reads its carrier's buffer one word (four metrics) every
+three core cycles while it finds no detection. A scan with no detection,
+started with the report FIFO empty and no other scan pending, offers its
+end-of-scan record within 800 core cycles of the AXI4-Lite write of its
+command while ``tready`` is high.
+
 Resets
 ------
 
@@ -466,6 +478,14 @@ After a release of ``rst_core_n`` or ``rst_div2_n``, the lane
 configuration sync writes every lane's shadow from the register file, so the
 lanes and the register file agree. Commands are refused with SLVERR until it
 ends, which takes under 100 core cycles.
+
+The slave holds the transfer that follows a command or configuration write
+until the core domain has taken that write. If the core domain sees
+``rst_core_n`` first, it closes the write at the end of the first core cycle
+of the reset. When the pin falls in a core cycle that starts at a
+``clk_div2`` edge, the held transfer is answered at the fourth core edge
+after the pin change. When it falls in the other core cycle, the closure
+lands on a ``clk_div2`` edge, and the answer comes by the fifth core edge.
 
 Lane partition ports
 --------------------
@@ -526,6 +546,9 @@ address   content
 5         [9:0] ``re_count``
 6         [9:0] estimate ID
 ========  ====================================================
+
+An ``re_count`` of 0 reads one word (W = 1) in a sweep or an estimate, as 1
+and 2 do.
 
 ``nrg_index`` 0 to H - 1 gives the hypothesis of a pass energy. The pass
 energies of a sweep leave in ID order, and a lane sends none for IDs above

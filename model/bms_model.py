@@ -9,6 +9,8 @@ IDS = 1024
 LANES = 8
 CARRIERS = 4
 MAX_ESTIMATES = 140
+CAPTURE_WORDS = 256
+ZERO_COUNT_RES = 1024
 T_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
 STATE_BITS = 31
@@ -93,12 +95,20 @@ def _effective(cfg):
         symbol=_field(cfg.symbol, 0, 15, "symbol"),
         sc_first=_field(cfg.sc_first, 0, 4095, "sc_first"),
         comb=_field(cfg.comb or 1, 1, 12, "comb"),
-        re_count=_field(cfg.re_count, 2, 512, "re_count"),
+        re_count=_re_count(cfg.re_count),
         m0=_field(cfg.m0, 0, 4095, "m0"),
         det_segment=_field(cfg.det_segment or 1, 1, 63, "det_segment"),
         est_segment=_field(cfg.est_segment or 1, 1, 63, "est_segment"),
         scale=_field(cfg.scale, 0, 20, "scale"),
     )
+
+
+def _re_count(value):
+    # 0 is kept apart: it captures 1,024 REs and reads one word.
+    value = int(value)
+    if value != 0 and not 2 <= value <= 2 * CAPTURE_WORDS:
+        raise ValueError(f"re_count = {value} is neither 0 nor within 2..512")
+    return value
 
 
 def _check_hypotheses(hypotheses):
@@ -108,7 +118,11 @@ def _check_hypotheses(hypotheses):
 
 
 def word_count(re_count):
-    return (re_count + 1) // 2
+    return (re_count + 1) // 2 if re_count else 1
+
+
+def captured_count(re_count):
+    return re_count or ZERO_COUNT_RES
 
 
 def pass_count(hypotheses=HYPOTHESES):
@@ -240,6 +254,26 @@ def words_from_res(res):
     return words
 
 
+def memory_words(res):
+    # The write address is the pair index modulo 256, so a longer capture keeps its last words.
+    words = words_from_res(res)
+    if len(words) <= CAPTURE_WORDS:
+        return words
+    memory = {}
+    for w, word in enumerate(words):
+        memory[w % CAPTURE_WORDS] = word
+    return [memory[w] for w in range(CAPTURE_WORDS)]
+
+
+def read_res(res, re_count):
+    """REs of the capture-memory words that a sweep or an estimate reads."""
+    count = captured_count(re_count)
+    if len(res) != count:
+        raise ValueError(f"{len(res)} REs given for re_count {re_count}")
+    first = max(0, count - 2 * CAPTURE_WORDS)
+    return list(res[first:first + 2 * word_count(re_count)])
+
+
 def res_from_words(words, re_count):
     res = []
     for word in words:
@@ -300,10 +334,10 @@ def capture(beats, lane, cfg):
 
             result.res.append((_field(i, I16_MIN, I16_MAX, "I"), _field(q, I16_MIN, I16_MAX, "Q")))
             expected += cfg.comb
-            if len(result.res) == cfg.re_count:
+            if len(result.res) == captured_count(cfg.re_count):
                 result.state = "held"
 
-    result.words = words_from_res(result.res)
+    result.words = memory_words(result.res)
     return result
 
 
@@ -316,8 +350,7 @@ def scale_sum(acc, scale):
 
 
 def _re_arrays(res, cfg):
-    if len(res) != cfg.re_count:
-        raise ValueError(f"{len(res)} REs given for re_count {cfg.re_count}")
+    res = read_res(res, cfg.re_count)
     values = np.zeros((2 * word_count(cfg.re_count), 2), dtype=np.int64)
     values[:len(res)] = np.array(res, dtype=np.int64).reshape(-1, 2)
     if values.min() < I16_MIN or values.max() > I16_MAX:
@@ -560,3 +593,22 @@ def engine_sweep(beats, lane_cfgs, thresholds=None, metrics=None, hypotheses=HYP
             if threshold is not None:
                 records.extend(scan_records(carrier, metrics[carrier], threshold))
     return EngineResult(captures=captures, sweeps=sweeps, metrics=metrics, saturated=saturated, records=records)
+
+
+# TIMING AT THE PORTS
+RESET_CLOSE_EDGE = 3
+SCAN_WORD_CYCLES = 3
+EMPTY_SCAN_LIMIT = 800
+
+
+def reset_answer_edge(phase):
+    """Core edge, counted from a fall of rst_core_n in a core cycle with this ph, by which the
+    transfer held behind an open command or configuration write is answered; exact for even ph."""
+    edge = RESET_CLOSE_EDGE + 1
+    if (phase + edge) % 2:
+        edge += 1
+    return edge
+
+
+def empty_scan_cycles():
+    return SCAN_WORD_CYCLES * IDS // 4

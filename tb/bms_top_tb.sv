@@ -583,8 +583,9 @@ module bms_top_tb;
   int armed_re_count [8];
   int armed_m0 [8];
 
+  // An RE count of 0 captures 1,024 REs and sweeps one word.
   function automatic int words_of(input int re_count);
-    return (re_count + 1) / 2;
+    return re_count == 0 ? 1 : (re_count + 1) / 2;
   endfunction
 
   function automatic int sweep_time(input int re_count);
@@ -948,6 +949,22 @@ module bms_top_tb;
     task scan_carrier(input int carrier);
       start_scan(carrier);
       collect_scan(carrier);
+    endtask
+
+    // A scan with no detection, timed from the write of its command to its end-of-scan beat.
+    task timed_empty_scan(input int carrier);
+      int unsigned command_cycle;
+      int limit, taken;
+      limit = int'(take());
+      start_scan(carrier);
+      command_cycle = last_write_cycle;
+      if (scan_count[carrier] != 1) fail($sformatf("vectors expect detections in the timed scan of carrier %0d", carrier));
+      collect_scan(carrier);
+      taken = int'(last_beat_cycle - command_cycle);
+      $display("note: scan of carrier %0d with no detection: end-of-scan beat %0d core cycles after the command",
+               carrier, taken);
+      if (taken > limit)
+        fail($sformatf("scan of carrier %0d with no detection takes %0d core cycles, limit %0d", carrier, taken, limit));
     endtask
 
     // ESTIMATES AND MEASUREMENTS
@@ -1555,6 +1572,28 @@ module bms_top_tb;
         read_check(lane_addr(lane, LANE_STATUS), 32'h7800, 32'h0, "sticky bits cleared");
       end
       expect_mark();
+
+      // RE count of 0 on lane 0, two REs on lane 1, then an estimate of one word
+      for (int lane = 0; lane < 2; lane++) begin
+        command(lane_addr(lane, LANE_CMD), RELEASE);
+        lane_state(lane, 2'd0, "release");
+        configure_lane(lane);
+      end
+      clear_carrier(0);
+      arm_lane(0);
+      arm_lane(1);
+      send_and_wait();
+      wait_held(0);
+      wait_held(1);
+      sweep_lanes(0, 0);
+      scan_carrier(0);
+      wait_armed(1);
+      estimate();
+      measure();
+      expect_mark();
+
+      timed_empty_scan(1);
+      expect_mark();
       check_no_records("capture errors");
     endtask
 
@@ -2063,7 +2102,55 @@ module bms_top_tb;
       scan_carrier(0);
       expect_mark();
       check_no_records("div_sync");
+
+      reset_meets_request();
+      expect_mark();
       run_scan_mode();
+    endtask
+
+    // CORE RESET MEETING AN OPEN WRITE
+    // A command write leaves its request open in the core stage for about 20 core cycles, and the
+    // read behind it waits for that. The reset falls in a core cycle with the phase from the vectors.
+    task reset_meets_request();
+      logic [31:0] data;
+      logic [1:0] phase, prior;
+      int answer_edge, resp;
+      int unsigned answered;
+      bit read_done;
+
+      phase = 2'(take());
+      answer_edge = int'(take());
+      prior = phase - 2'd1;
+      command(STATUS_CLEAR_ADDR, 32'h0);
+      answered = 0;
+      read_done = 1'b0;
+      fork
+        begin
+          axil_read(ID_ADDR, data, resp);
+          read_done = 1'b1;
+        end
+        begin
+          while (answered == 0) begin
+            @(core_sample_ev);
+            if (s_axil_rvalid === 1'b1) answered = core_cycle;
+          end
+        end
+      join_none
+      while (!read_response_due) @(core_drive_ev);
+      do @(core_drive_ev); while (bench_phase != prior);
+      if (answered != 0) fail("bench: read answered before the core reset");
+      assert_reset(CORE);
+
+      while (!read_done) @(core_drive_ev);
+      $display("note: read behind an open write answered %0d core edges after rst_core_n fell in phase %0d",
+               int'(answered - reset_assert_cycle[CORE]), phase);
+      if (answered != reset_assert_cycle[CORE] + answer_edge)
+        fail($sformatf("read behind an open write answered %0d core edges after rst_core_n fell in phase %0d, expected %0d",
+                       int'(answered - reset_assert_cycle[CORE]), phase, answer_edge));
+      if (resp != OKAY || data !== ID_VALUE) fail($sformatf("read of ID during rst_core_n gives %h, answered %0d", data, resp));
+      while (core_cycle < reset_assert_cycle[CORE] + 36) @(core_drive_ev);
+      release_reset(CORE);
+      wait_sync_done("sync after a core reset that met an open write");
     endtask
 
     // SCAN MODE

@@ -507,6 +507,35 @@ def capture_errors():
     case.scan(0, metrics0, top(metrics0, 8))
     case.scan(1, metrics1, top(metrics1, 8))
     case.mark()
+
+    # lanes 0 and 1 released and armed again, lane 0 with an RE count of 0: 1,024 REs captured,
+    # the memory keeps the last 512, and the sweep and the estimate read one word
+    zero_count = model.LaneConfig(8, 2, 0, 1, 0, 44, 6, 1, 2)
+    two = copy(zero_count, sc_first=100, re_count=2, m0=45)
+    case.lane(zero_count)
+    case.lane(two)
+    values0 = [(rng.randrange(-6000, 6000), rng.randrange(-6000, 6000)) for _ in range(model.ZERO_COUNT_RES)]
+    values1 = [(rng.randrange(-6000, 6000), rng.randrange(-6000, 6000)) for _ in range(2)]
+    lanes = {0: grid(zero_count, values0), 1: grid(two, values1)}
+    beats = interleave(rng, zero_count.slot, zero_count.symbol, lanes)
+    case.send(beats)
+    r0 = held(beats, 0, zero_count, values0)
+    held(beats, 1, two, values1)
+    assert r0.words == model.words_from_res(values0[512:])
+    metrics0, result = swept(zero(), values0, zero_count)
+    assert result.sweep_cycles == model.sweep_cycles(2) and not result.saturated
+    case.scan(0, metrics0, top(metrics0, 1))
+    est0, _ = model.estimate(values0, zero_count, 210)
+    est1, _ = model.estimate(values1, two, 210)
+    assert len(est0) == len(est1) == 1
+    case.estimate(210, 0, 5, 1)
+    case.measurement(5, model.measure(est0, est1))
+    case.mark()
+
+    # carrier 1 again, with no metric above the largest threshold
+    case.word(model.EMPTY_SCAN_LIMIT)
+    assert case.scan(1, metrics1, U32) == 0
+    case.mark()
     case.write()
 
 
@@ -637,6 +666,12 @@ def div_sync():
     held(beats, 0, cfg, values)
     metrics, _ = swept(zero(), values, cfg)
     case.scan(0, metrics, top(metrics, 8))
+    case.mark()
+
+    # a core reset that meets an open command write, falling in a core cycle with ph = 2
+    phase = 2
+    case.word(phase)
+    case.word(model.reset_answer_edge(phase))
     case.mark()
     case.write()
 

@@ -432,3 +432,37 @@ def test_capture_odd_count_words():
     assert result.res == [(-1, -2), (3, -32768), (32767, -5)]
     assert result.words == [0x80000003FFFEFFFF, 0xFFFB7FFF]
     assert bms.res_from_words(result.words, 3) == result.res
+
+
+# RE COUNT OF 0
+def test_zero_re_count_captures_1024_and_reads_one_word():
+    cfg = bms.LaneConfig(slot=8, symbol=2, sc_first=0, comb=1, re_count=0, m0=44, det_segment=6, scale=2)
+    beats = symbol_beats(0, 8, 2, list(range(1030)), seed=4)
+    result = bms.capture(beats, 0, cfg)
+    found = beat_res(beats, 0)
+    assert result.state == "held" and not result.order_error
+    assert result.res == [found[sc] for sc in range(1024)]
+    assert result.words == bms.words_from_res(result.res[512:])
+
+    two = bms.LaneConfig(**{**cfg.__dict__, "re_count": 2})
+    sweep = bms.sweep(result.res, cfg, hypotheses=12)
+    assert sweep.energies == bms.sweep(result.res[512:514], two, hypotheses=12).energies
+    assert sweep.sweep_cycles == bms.sweep_cycles(2, 12) == 85 * 20 + 1
+    estimates, _ = bms.estimate(result.res, cfg, 300)
+    assert len(estimates) == 1 and estimates == bms.estimate(result.res[512:514], two, 300)[0]
+
+    assert bms.capture(beats[:511], 0, cfg).state == "capturing"
+    with pytest.raises(ValueError):
+        bms.sweep(result.res[:512], cfg)
+    with pytest.raises(ValueError):
+        bms.sweep(result.res[:1], bms.LaneConfig(re_count=1))
+
+
+# TIMING AT THE PORTS
+def test_reset_answer_edge():
+    assert [bms.reset_answer_edge(ph) for ph in range(4)] == [4, 5, 4, 5]
+
+
+def test_empty_scan_limit():
+    assert bms.empty_scan_cycles() == 256 * 3
+    assert bms.empty_scan_cycles() < bms.EMPTY_SCAN_LIMIT
