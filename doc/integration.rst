@@ -1,63 +1,505 @@
 Olallie-BMS integration notes
 =============================
 
-These notes are for the owner of the receiver's top level. The ports,
-registers and reset behaviour are specified in the interface document
-(Olallie-BMS interface).
+Olallie-BMS reaches the receiver as one hard block, ``bms_top``, with the
+eight copies of the lane partition inside it. The figures in these notes come
+from the layout of run r09, which passed the sign-off command at both levels,
+and each table names that run so that it can be refreshed from a later
+layout. The ports, registers and reset behaviour are specified in the
+interface document (Olallie-BMS interface).
+
+Outline and pins
+----------------
+
+The block is 515.376 x 257.580 um, with its origin at the lower left corner.
+The abstract gives no ``SYMMETRY``, and every edge named below assumes that
+the block is placed R0. The outline is a whole number of sites (0.054 um) and
+rows (0.270 um), so the chip should place the origin on its own site and row
+grid, as the top does with its lanes.
+
+The west edge faces the FFT block and carries the clock, the resets and the RE
+bus at spine height. The register and stream ports leave by the north edge
+over the channel between lanes 1 and 2, and the scan ports by the south edge.
+The east edge has no pins. Pins on the west edge are on the horizontal layers
+M4 and M6, and those on the north and south edges on the vertical layers M5
+and M7.
+
+.. list-table:: Signal pins, run r09 (from the top's LEF)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - position along the edge (um)
+     - layers
+   * - west
+     - ``clk_core``
+     - 1
+     - 170.460
+     - M4
+   * - west
+     - ``div_sync``
+     - 1
+     - 172.668
+     - M4
+   * - west
+     - ``rst_core_n``, ``rst_div2_n``, ``rst_div4_n``
+     - 3
+     - 165.648, 172.176, 179.856
+     - M6
+   * - west
+     - RE bus: ``re_valid``, ``re_lane_a/b``, ``re_sc_a/b``,
+       ``re_i_a/b``, ``re_q_a/b``, ``re_slot``, ``re_symbol``
+     - 106
+     - 153.040 to 182.508
+     - M4 (67), M6 (39)
+   * - north
+     - ``s_axil_*``
+     - 120
+     - 254.736 to 262.380
+     - M5 (70), M7 (50)
+   * - north
+     - ``m_axis_*``
+     - 75
+     - 252.752 to 262.608
+     - M5 (39), M7 (36)
+   * - north
+     - ``irq``
+     - 1
+     - 260.240
+     - M7
+   * - south
+     - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 3
+     - 31.568 to 31.760
+     - M5, M7
+   * - south
+     - ``scan_in``, ``scan_out`` [0:3], [16:19] (lanes 0 and 4)
+     - 16
+     - 30.864 to 31.836
+     - M5, M7
+   * - south
+     - ``scan_in``, ``scan_out`` [4:7], [20:23] (lanes 1 and 5)
+     - 16
+     - 145.692 to 147.228
+     - M5, M7
+   * - south
+     - ``scan_in``, ``scan_out`` [8:11], [24:27] (lanes 2 and 6)
+     - 16
+     - 252.924 to 262.608
+     - M5, M7
+   * - south
+     - ``scan_in``, ``scan_out`` [12:15], [28:31] (lanes 3 and 7)
+     - 16
+     - 368.976 to 378.000
+     - M5, M7
+   * - south
+     - ``scan_in``, ``scan_out`` [32:35] (top logic)
+     - 8
+     - 483.516 to 484.176
+     - M5, M7
+
+Positions are pin centres, as y on the west edge and x on the north and south
+edges. The lanes sit in two rows against the north and south edges, at x =
+31.968, 147.312, 262.656 and 378.000 um, and block M1 to M6 there. That is
+why the north and south pins keep to the channels and the edge margins.
+
+No signal of the chip's may be routed over the block, on any layer. The
+abstract obstructs M1 to M9 over the whole outline, so a chip router will not
+enter it. Over the block the chip may carry power only, on M8 and M9, and
+only on top of the block's own straps of the same net (see the power grid
+below).
+
+Power grid
+----------
+
+The block is fed on M9. Its 24 VDD and 24 VSS straps on M9 are its supply
+pins, and run the full height of the block from the south edge to the north
+edge. M8 straps run east to west over the spine and over each lane, and M7
+straps carry them down to the lanes' own M6 grids. The strap sizes are those
+of the top's power grid settings, and the centres are read from its DEF.
+
+.. list-table:: M8 and M9 straps, run r09
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - VDD to VSS gap (um)
+     - pitch (um)
+     - extent
+     - centres (um)
+   * - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 21.6
+     - whole die height, 24 pairs
+     - VSS at x = 5.296 + 21.6 k, VDD at x = 7.896 + 21.6 k, k = 0 to 23
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 21.6
+     - spine, x 2.0 to 510.9
+     - VSS at y = 75.44 + 21.6 k (k = 0 to 5), VDD at y = 78.04 + 21.6 k
+       (k = 0 to 4)
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 21.6
+     - over each lane, four pairs
+     - south row VSS at y = 2.0 + 21.6 k, north row at y = 188.3 + 21.6 k,
+       VDD 2.6 um above each
+
+The abstract also lists the ends of the M7 straps over the lanes at the north
+and south edges as VDD and VSS shapes. They are not supply entries, and the chip
+should connect on M9 only.
+
+The static IR-drop limit is 3% of the supply per rail, from the block's M9
+pins to any cell. It is shared as 2.5% for the top and 0.5% inside a lane.
+Sign-off computes the drop with ideal supplies at the pins, at the power of
+the workload below, so the drop of the chip's own grid up to the M9 pins is
+not part of it.
+
+.. list-table:: Static IR drop at sign-off, run r09
+   :header-rows: 1
+
+   * - level
+     - rail
+     - limit
+     - drop
+     - worst point
+   * - top
+     - VDD
+     - 2.5%
+     - 1.339% (9.37 mV)
+     - ``u_capture_mem_5`` SRAM
+   * - top
+     - VSS
+     - 2.5%
+     - 1.200% (8.40 mV)
+     - ``u_capture_mem_6`` SRAM
+   * - lane
+     - VDD
+     - 0.5%
+     - 0.216% (1.51 mV)
+     - a ``clk_core`` leaf buffer
+   * - lane
+     - VSS
+     - 0.5%
+     - 0.233% (1.63 mV)
+     - a clock leaf buffer
+
+The power comes from the bench's ``workload`` test run on the routed netlist
+with its parasitics, in the func mode at TT, with ``clk_core`` at 813.8 ps.
+The test configures all eight lanes, captures one symbol in each, sweeps all
+1,024 IDs on every lane at once, scans the four carriers for peaks, and runs
+estimates and measurements that include a TRS pair, in 47,991.6 ns
+(9,612.8 nJ). Glitch power is not counted.
+
+.. list-table:: Power on the workload, run r09 (TT)
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - eight lanes, 6.697 mW each from the lane's own run
+     - 53.6
+   * - sixteen SRAMs: 55.2 from their Liberty views, and 4 per 256x64 and 6
+       per 256x128 added by the sign-off configuration
+     - 135.2
+   * - top registers
+     - 5.9
+   * - top clock tree
+     - 4.5
+   * - top combinational logic
+     - 1.1
+   * - total
+     - 200.3
+
+Clocks
+------
+
+``clk_core`` (813.8 ps) is the only clock the chip supplies in func. It
+enters on M4 at the west edge, 170.460 um up, and its pin loads the chip's
+tree with 3.53 fF at SS. The divider flops, the buffers that start
+``clk_div2`` and ``clk_div4``, and the three clock muxes are fixed within
+14 um of the pin. Each clock then has a tree of its own. The divided clocks
+are made inside the block, so no divided clock is an input.
+
+The chip's tree should treat the ``clk_core`` pin as a sink with a pin
+insertion delay equal to the mean arrival at the block's registers, so that
+the block's registers take the edge together with the chip's. Every port
+budget below counts from that mean arrival. The Liberty views give minimum
+and maximum clock tree paths instead (14 to 42 ps and 458 to 490 ps at SS, over
+the input slew range). Their minimum is the divider flops' early branch and
+their maximum the latest register, so neither is a balance point.
+
+.. list-table:: Clock arrival from the ``clk_core`` pin, run r09 (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - mean arrival at the registers, ``clk_core``
+     - 422.0
+     - 254.8
+   * - mean arrival at the registers, ``clk_div2``
+     - 432.0
+     - 247.1
+   * - mean arrival at the registers, ``clk_div4``
+     - 420.1
+     - 237.7
+   * - latest arrival, ``clk_core`` (limit 600 at SS)
+     - 483.8
+     - 292.8
+   * - exchanging sinks of the three clocks
+     - 401.0 to 460.5
+     - 233.5 to 273.7
+   * - RE capture flops, ``clk_div2`` (window 360 to 420 at SS)
+     - 392.4 to 396.8
+     - 214.1 to 216.7
+   * - divider flops, ``div2_q`` and ``div4_q`` clock pins
+     - 26.4, 42.0
+     - 14.6, 23.6
+   * - mean arrival of ``scan_clk`` at the registers, shift
+     - 523.2
+     - 309.2
+
+The mean arrivals are those of the sign-off timer, and the other rows come
+from the project's clock report on the same layout. At TT the three mean
+arrivals are 314.8, 314.0 and 303.7 ps.
+
+The three functional clocks, ``clk_core``, ``clk_div2`` and ``clk_div4``, are
+one synchronous family. Every rising edge of a divided clock falls on a rising
+edge of ``clk_core``, and all transfers between them are timed register to
+register within one core period. No false path, clock group or multicycle
+path is set among them. The chip should time its paths to the block's
+``clk_div2`` and ``clk_div4`` ports as synchronous to ``clk_core`` in the
+same way.
 
 FFT block
----------
+~~~~~~~~~
 
 * The RE bus is sampled by the first flops behind the west pins, with only
-  input buffers ahead of them. The FFT block launches from its last
-  butterfly stage and has 1,058 ps of the 1,627.6 ps ``clk_div2`` period,
-  which leaves about 520 ps for the wire across the channel.
+  input buffers ahead of them.
 * ``clk_div2`` at the RE capture flops lands within 360 to 420 ps of the
-  ``clk_core`` pin at SS. The FFT block balances its launch to that window.
-* Both REs of a beat belong to the symbol that ``re_slot`` and
-  ``re_symbol`` give.
+  ``clk_core`` pin at SS (392.4 to 396.8 ps in run r09). These 106 flops take
+  a branch of their own from the root of ``clk_div2``, ahead of the common
+  target. The FFT block balances its launch flops to that window.
+* The RE budget gives the FFT block 1,058 ps of the 1,627.6 ps ``clk_div2``
+  period, from the mean ``clk_div2`` arrival at the block's registers to the
+  pin. The capture flops are clocked 35 to 40 ps ahead of that mean at SS,
+  and the block's share of the period covers the difference.
+* Both REs of a beat belong to the symbol that ``re_slot`` and ``re_symbol``
+  give.
 * The REs of one lane arrive in ascending subcarrier order within a symbol.
   A lane's RE that breaks the order is not captured and sets the lane's
   order error bit.
 
-Clocks and divider sync
------------------------
+Divider sync
+~~~~~~~~~~~~
 
-* ``clk_core`` enters on the west edge and drives the dividers and all
-  trees. The divided clocks are made inside the block, so no divided clock
-  is an input.
 * ``div_sync`` must be pulsed for one core cycle while all three resets are
-  asserted, after power-up and after every exit from ``scan_mode``, from
-  the same chip divider sync that aligns the FFT block's dividers. The
-  core edge that samples the pulse high is a rising edge of both divided
-  clocks.
+  asserted, after power-up and after every exit from ``scan_mode``, from the
+  same chip divider sync that aligns the FFT block's dividers. The core edge
+  that samples the pulse high is a rising edge of both divided clocks.
 * A ``div_sync`` outside reset that moves the phase sets ``STATUS`` bit 3.
   Software should treat that as a fault of the chip's divider sync.
+* ``div_sync`` ends at the two divider flops, which are clocked 26.4 and
+  42.0 ps after the pin at SS, not at the balanced tree, so its budget is
+  small. The pin must see the new value no later than 81.4 ps after the mean
+  ``clk_core`` arrival (503.4 ps after the pin edge at SS, 336.2 ps at FF),
+  and no earlier than that mean arrival. The chip's divider
+  sync register should sit near its clock root and launch at about the time
+  the block's ``clk_core`` pin sees the edge.
+
+Port budgets and exceptions
+---------------------------
+
+Each budget is the part of the period that the chip may use outside the
+block, counted from the mean arrival of the named clock at the block's
+registers at each corner. For an input it is the latest arrival at the pin
+(``set_input_delay -max``), and for an output the time the chip needs after
+the pin (``set_output_delay -max``). Every minimum is 0 ps, so an input may
+change from the mean arrival of the launching edge on, and an output changes
+no earlier than that. Every input is timed behind a ``BUFx4_ASAP7_75t_R``
+and every output into 5 fF. The last column is the least share for the chip
+that the sign-off configuration accepts.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock (period, ps)
+     - chip (ps)
+     - block (ps)
+     - sign-off share
+   * - ``re_*``
+     - in
+     - ``clk_div2`` (1,627.6)
+     - 1,058
+     - 569.6
+     - 1.058 ns
+   * - ``s_axil_*`` inputs
+     - in
+     - ``clk_div2`` (1,627.6)
+     - 813.8
+     - 813.8
+     - 50%
+   * - ``s_axil_*`` outputs
+     - out
+     - ``clk_div2`` (1,627.6)
+     - 813.8
+     - 813.8
+     - 50%
+   * - ``irq``
+     - out
+     - ``clk_div2`` (1,627.6)
+     - 813.8
+     - 813.8
+     - 50%
+   * - ``m_axis_tready``
+     - in
+     - ``clk_div4`` (3,255.2)
+     - 1,464.84
+     - 1,790.36
+     - 45%
+   * - ``m_axis_tdata``, ``tkeep``, ``tvalid``, ``tlast``
+     - out
+     - ``clk_div4`` (3,255.2)
+     - 1,464.84
+     - 1,790.36
+     - 45%
+   * - ``div_sync``
+     - in
+     - ``clk_core`` (813.8)
+     - 81.38
+     - 732.42
+     - 10%
+   * - ``scan_in[35:0]``
+     - in
+     - ``clk_core`` (813.8)
+     - 406.9
+     - 406.9
+     - 50%
+   * - ``scan_out[35:0]``
+     - out
+     - ``clk_core`` (813.8)
+     - 406.9
+     - 406.9
+     - 50%
+   * - ``rst_core_n``, ``rst_div2_n``, ``rst_div4_n``
+     - in
+     - none
+     - asynchronous
+     - 813.8 from the pin to the first synchronizer flop
+     - reset crossing
+
+The scan pins keep a core budget in func because the scan flops check their
+scan inputs in every mode. In shift, every input and output, functional
+ports included, is timed against ``scan_clk`` (10,000 ps) with 5,000 ps for
+the tester and 5,000 ps for the block, from the mean ``scan_clk`` arrival.
+
+The constraints of the two modes hold the exceptions below, each with its
+reason written beside it.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - reason
+   * - func
+     - ``clk_div2`` and ``clk_div4`` created as generated clocks on the
+       buffer output after each divider flop
+       (``u_clock_reset.u_clock_div.u_div2_buf/Y``, ``u_div4_buf/Y``)
+     - A clock defined on the flop's own output stops the tree builder.
+   * - func
+     - case analysis 0 on ``scan_mode`` and ``scan_en``
+     - The clock muxes stay on the functional clocks, and the scan flops and
+       clock gates on their data inputs.
+   * - func
+     - ``set_max_delay 813.8 -ignore_clock_latency`` from the three reset
+       pins
+     - The pins are asynchronous and feed the first flop of their
+       synchronizers. The bound keeps the wire inside one core period, so
+       the synchronizer and not the wire decides when a domain sees a change.
+   * - func
+     - ``set_false_path -hold`` from the three reset pins
+     - The second synchronizer flop absorbs a change that arrives early.
+   * - shift
+     - case analysis 1 on ``scan_mode`` and ``scan_en``
+     - The muxes put ``scan_clk`` on all three trees and bypass the reset
+       synchronizers, and every scan flop and clock gate takes its scan
+       input.
+   * - shift
+     - case analysis 0 on ``clk_core``
+     - The tester holds ``clk_core`` low while it shifts. Only the two
+       divider flops, which are on no chain, still see it, and they keep
+       their state.
+
+Two groups of registers are clocked apart from the mean arrival on purpose,
+and the sign-off configuration lists them with their reasons: the two divider
+flops on their early branch, and the 106 RE capture flops on theirs.
 
 Resets
 ------
 
 * The three resets are asynchronous at the pins and synchronized inside for
-  both edges. Each can be asserted alone, and the clocks keep running.
+  both edges. A domain sees its reset two of its own clock edges after the pin
+  changes. Each reset can be asserted alone, and the clocks keep running.
+* At power-up, start ``clk_core`` with all three resets asserted and
+  ``scan_mode`` and ``scan_en`` low. Pulse ``div_sync`` while the resets are
+  still asserted, then release them. The bench waits 6 core cycles before the
+  pulse and 12 after it, releases all three together, and reads ``STATUS``
+  bits 0 and 1 high with bit 2 low within 400 core cycles.
 * ``rst_div4_n`` must be paired with the reset of the host fabric's stream
   receiver, so that no record is left half taken on either side.
 * After a release of ``rst_core_n`` or ``rst_div2_n`` the block rewrites the
-  lane configuration from its register file. Commands written meanwhile
-  are answered SLVERR, and software retries them once ``STATUS`` bit 2 is
-  low.
+  lane configuration from its register file, in under 100 core cycles.
+  Commands written meanwhile are answered SLVERR, and software retries them
+  once ``STATUS`` bit 2 is low.
 
 Scan
 ----
 
 * ``scan_mode`` high selects ``scan_clk`` for all three trees and bypasses
-  the dividers and the reset synchronizers. ``scan_en`` high shifts.
+  the dividers and the reset synchronizers, so the reset pins act directly as
+  synchronous resets of the ``scan_clk`` domain. ``scan_en`` high shifts.
+* To enter test, stop ``clk_core`` low first and raise ``scan_mode`` a few
+  core periods later, so that no tree sees a runt edge at the mux. The tester
+  keeps ``clk_core`` low while it shifts.
+* After ``scan_mode`` falls, restart ``clk_core`` and repeat the power-up
+  sequence with its ``div_sync`` pulse.
 * 36 chains: chains 4L to 4L + 3 run through lane L, chains 32 to 35 through
-  the top logic.
+  the top logic. Each lane column's chains leave by the south edge in the
+  channel west of it.
 * ``scan_clk``, ``scan_mode`` and ``scan_en`` sit at the west end of the
   south edge, nearest the clock muxes beside ``clk_core``. The tester's
   port timing in shift counts from the mean ``scan_clk`` arrival at the
-  registers, so a late ``scan_clk`` at the pin moves every shift port
-  budget with it.
+  registers (523.2 ps at SS in run r09), so a late ``scan_clk`` at the pin
+  moves every shift port budget with it.
+
+SRAM views
+----------
+
+The sixteen SRAMs (eight ``fakeram_256x64`` capture memories and eight
+``fakeram_256x128`` hypothesis and estimate memories) have a typical timing
+view only. The block times them at every corner with derates of 10% instead
+of 5%, and their power is what their Liberty views and the sign-off
+configuration state. Everything that rests on those views is an estimate:
+
+* the slack of every path into and out of an SRAM, at every corner,
+* 135.2 mW of the 200.3 mW of the workload (run r09),
+* the IR drop at the top, whose worst points are at capture SRAMs (1.339% on
+  VDD and 1.200% on VSS in run r09).
+
+The SRAMs have no layout of their own here. The merged GDS holds them as
+empty cells, and the block's LVS and DRC took them as their LEF pins. The
+chip's GDS merge must supply their layout.
 
 Hand-off views
 --------------
@@ -67,8 +509,15 @@ Liberty view and a SPEF at each of SS, TT and FF, and the netlist of each
 level, with the top's constraints of both modes and a SHA-256 list. Each
 Liberty view is written in a session of its own, from the constraints
 without their driving cells, so the fast view keeps its own clock-to-output
-delays. The lane's views are those of the partition placed eight times. The
-constraints take their port references from the sign-off command's SDC
-helper (``/opt/signoff/sdc.tcl``), which must be present where they are
-read. The views are built from the committed sources and are not kept in
-the repository.
+delays. The lane's views are those of the partition placed eight times.
+
+The hand-off constraints stand alone. The project's constraints take their
+port references from the sign-off command's SDC helper, which finds the mean
+clock arrival once the tree is built. For the hand-off, the timer writes each
+mode's constraints after the tree with every port reference resolved to a
+register pin (``scripts/handoff_sdc.tcl``), so nothing outside them is needed
+where they are read. They are then read with the hand-off netlists and SPEF in
+a fresh timing session, and its slack is compared with sign-off's.
+
+The views are built from the committed sources and are not kept in the
+repository.

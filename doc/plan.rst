@@ -346,6 +346,13 @@ this gives 105.408 x 71.280 um, on the row and site grid so that every copy
 keeps its pins on track. All pins are on the north edge. South-row lanes are
 placed R0 and north-row lanes MX, so every lane's pin edge faces the spine.
 
+The routed lane of run r09 is drawn below, north edge up, with its pins along
+that edge and the horizontal M6 supply straps that the top's M7 straps land
+on.
+
+.. image:: images/bms_lane_routed.png
+   :alt: Routed bms_lane, run r09
+
 The top follows from the lane. Two lanes and a spine of 115.02 um make
 the height, and four lanes and three channels of 9.936 um, with edge
 margins of 31.968 um, hold the die at 2:1: 515.376 x 257.580 um. The
@@ -363,6 +370,15 @@ logic in the centre. The AXI4-Lite and AXI4-Stream ports sit on the north
 edge above the channel between lanes 1 and 2, the RE bus and ``clk_core``
 on the west edge at spine height, and the scan ports on the south edge,
 each lane column's chains in the channel west of it.
+
+The spine of run r09 is drawn below, west to the left, with only its clock
+wires. Each capture SRAM is labelled with its lane (south row below, north
+row above) and each hypothesis buffer with its carrier. The RE capture flops
+(yellow) sit against the west pins, with the leaf and delay buffers of their
+``clk_div2`` branch and its wires (red).
+
+.. image:: images/bms_top_spine.png
+   :alt: Spine of bms_top, run r09, with the RE capture branch highlighted
 
 Power uses M8 and M9 meshes over the whole die and M7 straps down to the
 lanes' M6 pins. The static IR-drop limit of 3% is shared as 2.5% at the top
