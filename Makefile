@@ -182,22 +182,16 @@ $(BUILD)/bms_top/final/bms_top.lef: $(foreach corner,$(LANE_CORNERS),$(BUILD)/bm
 
 # HAND-OFF
 # What chip integration takes: the merged GDS, the abstract and a timing view
-# for each corner, the netlists with their parasitics, and the constraints.
+# for each corner, the netlists with their parasitics, the constraints with
+# their port references resolved, and the clock reports. Their timing is
+# checked afresh against sign-off and the flat timing before the list of sums
+# is written.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_FILES := $(BUILD)/bms_top/final/bms_top.gds $(TOP_VIEWS) $(BUILD)/bms_top/final/bms_top.v \
-  $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_top/final/bms_top_$(corner).spef) \
-  $(BUILD)/bms_lane/final/bms_lane.gds $(LANE_ALL_VIEWS) $(BUILD)/bms_lane/final/bms_lane.v \
-  $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).spef) \
-  constraints/bms_top.func.sdc constraints/bms_top.shift.sdc
 
 $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_top/final/bms_top_$(corner).spef): $(BUILD)/bms_top/final/bms_top.lef
 $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).spef): $(BUILD)/bms_lane/final/bms_lane.lef
 
-$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $^ $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $^) > SHA256SUMS
+include mk/handoff.mk
 
 # EQUIVALENCE
 $(BUILD)/bms_lane/equivalence/inputs.sha: $(BUILD)/bms_lane/global/bms_lane.odb $(BUILD)/bms_lane/synth/bms_lane.v FORCE
@@ -291,7 +285,7 @@ ci-flow: lane-global lane-equivalence
 .PHONY: top-views handoff targets signoff
 top-views: $(TOP_VIEWS)
 handoff: $(HANDOFF_DIR)/SHA256SUMS
-	cat $<
+	cat $(HANDOFF_COMPARISON) $<
 
 # The size, outline and threshold targets of both levels.
 targets: lane-final top-final $(BUILD)/bms_lane/place/bms_lane.odb
