@@ -504,20 +504,39 @@ chip's GDS merge must supply their layout.
 Hand-off views
 --------------
 
-``make handoff`` collects in ``build/handoff`` the merged GDS, the LEF, a
-Liberty view and a SPEF at each of SS, TT and FF, and the netlist of each
-level, with the top's constraints of both modes and a SHA-256 list. Each
-Liberty view is written in a session of its own, from the constraints
-without their driving cells, so the fast view keeps its own clock-to-output
-delays. The lane's views are those of the partition placed eight times.
+``make handoff`` collects in ``build/handoff`` the merged GDS of the top with
+its eight lanes, the LEF of the top and of the lane, a Liberty view of each at
+SS, TT and FF, the SPEF of each level at each corner, both final netlists, the
+constraints of both modes at SS and FF, the clock report at SS and FF, the
+timing comparison below and a SHA-256 list. Each Liberty view is written in a
+session of its own, from the constraints without their driving cells, so the
+fast view keeps its own clock-to-output delays. The lane's views are those of
+the partition placed eight times. The SPEF files come from sign-off's own
+extraction, which includes the via resistances. The router's extraction reads
+up to 19 ps apart from it on the worst shift path.
 
 The hand-off constraints stand alone. The project's constraints take their
 port references from the sign-off command's SDC helper, which finds the mean
-clock arrival once the tree is built. For the hand-off, the timer writes each
-mode's constraints after the tree with every port reference resolved to a
-register pin (``scripts/handoff_sdc.tcl``), so nothing outside them is needed
-where they are read. They are then read with the hand-off netlists and SPEF in
-a fresh timing session, and its slack is compared with sign-off's.
+clock arrival once the tree is built. For the hand-off, each mode's
+constraints are written after the tree with every port reference resolved to
+a register pin of the top (``scripts/handoff_sdc.tcl``), with the lanes read
+as blocks, as sign-off reads them. The register nearest the mean is not the
+same at SS and FF, so each corner has its own file
+(``bms_top.func.SS.sdc`` and so on). Every exception keeps its comment.
+
+Before the list of sums is written, each mode and corner is timed in a fresh
+session that runs in a copy of the hand-off and reads nothing but it and the
+cell and SRAM libraries. A file trace of each session shows that, and that
+the helper is never looked for. The top view, with the lanes by their
+Liberty views, must agree with sign-off within 2 ps in setup and hold. A flat
+view with the lanes as netlists is printed beside the project's flat timing.
+The constraints that each session read back must equal, line for line, those
+resolved with the helper.
+
+Note that OpenSTA passes no clock edge through an ICG cell whose enable or
+test enable is held at 1, so a stock timer leaves the registers behind the
+clock gates untimed in shift mode. Sign-off times them, and the chip's timer
+should do the same.
 
 The views are built from the committed sources and are not kept in the
 repository.

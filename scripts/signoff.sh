@@ -4,6 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
+# After a change that moves the main figures, SIGNOFF_RECORD=1 has each level's run write its own
+# figures to runs/signoff.csv, to be committed.
+record=${SIGNOFF_RECORD:+--record}
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 passed=0
@@ -24,21 +27,30 @@ step() {
   grep -h "^SIGNOFF \|^\(PASS\|FAIL\|OPEN\)  \|FAIL\|figures, \|wns" "$log" | grep -v "^PASS  " | tail -n 30 | sed 's/^/    /'
 }
 
-# LAYOUT AND HAND-OFF
+# LAYOUT
 step layout make lane-final top-final
-step handoff make handoff
 
 # SIGN-OFF COMMAND, ONE LEVEL AT A TIME
-step signoff_lane signoff run signoff/bms_lane.toml -j "$jobs"
-step signoff_top signoff run signoff/bms_top.toml -j "$jobs"
+step signoff_lane signoff run signoff/bms_lane.toml -j "$jobs" $record
+step signoff_top signoff run signoff/bms_top.toml -j "$jobs" $record
 
-# OWN CHECKS
+# OWN TIMING
 step clock_report make -k clock-report
 step flat_timing make -k -j2 flat-timing
+
+# HAND-OFF
+# Its constraints are timed afresh and compared with the top's sign-off and the flat timing.
+step handoff make -j3 handoff
+
+# OWN CHECKS
+step top_equivalence make top-equivalence
 step targets make targets
 step floorplan make lane-place top-place
 step scan_shift make -f tools/checks.mk check-scan-shift \
   SCAN_LANE_NETLIST=build/bms_lane/final/bms_lane.v SCAN_TOP_NETLIST=build/bms_top/final/bms_top.v
+step cell_account make cell-account
+step pictures make pictures
 
+echo "wall time $SECONDS s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
