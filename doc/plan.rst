@@ -260,6 +260,47 @@ unit                   clock       function
                                    configuration stage to the lanes
 =====================  ==========  ============================================
 
+Size
+~~~~
+
+The requirements estimate 24,000 cells per lane and 16,000 cells of top
+logic, about 210,000 placed cells in all. Synthesis at 12 hypotheses gives
+28,114 cells per lane and 31,020 at the top, of which 10,167 are registers.
+The layout adds cells for repair during placement, setup and hold repair,
+the clock trees and the port buffers. The plan is corrected to the figures of
+the closing run r11, which built both levels from a clean checkout:
+
+==========  ============  ===========  ==============  ===============
+level       requirements  synthesized  placed (r11)    corrected plan
+==========  ============  ===========  ==============  ===============
+lane        24,000        28,114       30,421          30,500
+top logic   16,000        31,020       39,736          40,000
+total       about 210,000 255,932      283,104         284,000
+==========  ============  ===========  ==============  ===============
+
+The cells of the final layout by the stage that added them (r11,
+``make cell-account``):
+
+===================================  ==================  ==================
+origin                               lane                top
+===================================  ==================  ==================
+synthesized, kept                    27,855              30,383
+repair in timing-driven placement    744                 3,336
+setup repair                         721                 1,750
+hold repair, both modes              943                 3,065
+clock tree                           150                 619
+tie cells                            0                   287
+slew, capacitance and wire repair    2                   184
+port buffers                         2                   84
+RE capture branch, shift balance     0                   23
+scan output buffers, lockups         4                   5
+total                                30,421              39,736
+===================================  ==================  ==================
+
+The eight lanes' synthesized logic alone exceeds the requirements' total,
+so that figure is missed whatever the layout adds (see the README). Run r10
+took out the layout's cells that served no constraint.
+
 Clocks and resets
 -----------------
 

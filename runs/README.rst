@@ -131,12 +131,23 @@ estimates.
      - 0
      - 64,233 (top)
      - 8,748
+   * - r10
+     - 222ff2c
+     - top, flow of the placed size (trial C)
+     - GDS, two-mode ECO, flat timing
+     - +11.4
+     - 0
+     - +5.1 (FF), shift +4.3 (FF)
+     - 0
+     - 0
+     - 39,736 (top), 30,421 (lane)
+     - 6,600
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
 ``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``,
 ``r07_top_first_signoff.rst``, ``r08_clean_rebuild.rst``,
-``r09_clock_roots_and_shift.rst``.
+``r09_clock_roots_and_shift.rst``, ``r10_placed_size.rst``.
 
 Sign-off excerpts: ``signoff_bms_lane.txt`` holds the lane's whole run on
 the layout built for r09 (the same, byte for byte, as r04's and r08's),

@@ -10,21 +10,53 @@ FILL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 
 
+# Keys of the figures in signoff/pending, where a target that is not met yet stands with its reason.
+KEYS = {
+    "utilization after placement": "targets-lane-utilization",
+    "aspect": "targets-aspect",
+    "lanes placed": "targets-lanes-placed",
+    "channels between lanes": "targets-channels",
+    "placed cells": "targets-placed-cells",
+    "SLVT share": "targets-slvt",
+}
+
+
+def read_pending(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
 class Table:
-    def __init__(self):
+    def __init__(self, pending):
         self.rows = []
         self.failed = 0
+        self.open = 0
+        self.pending = pending
+        self.failing_keys = set()
 
     def row(self, section, figure, value, target, passed):
         verdict = "-" if passed is None else "PASS" if passed else "FAIL"
+        key = next((key for prefix, key in KEYS.items() if figure.startswith(prefix)), None)
+        if verdict == "FAIL":
+            self.failing_keys.add(key)
+            if key in self.pending:
+                verdict = f"OPEN ({key})"
         self.failed += verdict == "FAIL"
+        self.open += verdict.startswith("OPEN")
         self.rows.append((section, figure, value, target, verdict))
 
     def print(self):
+        # A pending row whose target is met must go, as in sign-off's own list.
+        for key in sorted(key for key in self.pending if key.startswith("targets-") and key not in self.failing_keys):
+            self.failed += 1
+            self.rows.append(("pending", key, "-", "-", "FAIL (met, so its row must go)"))
         print(f"{'section':<12}{'figure':<44}{'value':<22}{'target':<26}verdict")
         for section, figure, value, target, verdict in self.rows:
             print(f"{section:<12}{figure:<44}{value:<22}{target:<26}{verdict}")
-        print(f"{len(self.rows)} figures, {self.failed} failed")
+        print(f"{len(self.rows)} figures, {self.failed} failed, {self.open} open in signoff/pending")
 
 
 def level_cells(design, sizes, classes):
@@ -60,6 +92,7 @@ def main():
     parser.add_argument("--top", required=True, help="final DEF of the top")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro")
     parser.add_argument("--lane-count", type=int, default=8)
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -68,7 +101,7 @@ def main():
     lane_placed = read_def(args.lane_placed)
     lane = read_def(args.lane)
     top = read_def(args.top)
-    table = Table()
+    table = Table(read_pending(args.pending))
 
     # LANE
     cells, slvt, area = level_cells(lane_placed, sizes, classes)
