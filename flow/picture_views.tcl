@@ -1,6 +1,6 @@
 set picture $::env(FLOW_PICTURE)
-if {$picture ni {lane spine}} {
-  error "unknown picture '$picture', lane or spine expected"
+if {$picture ni {lane top spine}} {
+  error "unknown picture '$picture', lane, top or spine expected"
 }
 
 set platform $::env(PLATFORM_DIR)
@@ -84,7 +84,7 @@ if {$picture eq "spine"} {
 # Highlights and labels need the GUI, which runs here without a window.
 gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
-  if {$picture eq "lane"} {
+  if {$picture in {lane top}} {
     save_image -width $image_width $image
   } else {
     # Signal and supply wires would cover the SRAMs, so only clock nets are drawn.

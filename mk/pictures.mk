@@ -22,7 +22,8 @@ doc/images/$(1).png: $(BUILD)/$(2)/final/$(2).def flow/picture_views.tcl mk/pict
 	cp $(PICTURE_DIR)/$(1).small.png $$@
 endef
 $(eval $(call picture,bms_lane_routed,bms_lane,lane,1000,400000))
+$(eval $(call picture,bms_top_routed,bms_top,top,1600,400000))
 $(eval $(call picture,bms_top_spine,bms_top,spine,2400,600000))
 
 .PHONY: pictures
-pictures: doc/images/bms_lane_routed.png doc/images/bms_top_spine.png
+pictures: doc/images/bms_lane_routed.png doc/images/bms_top_routed.png doc/images/bms_top_spine.png
