@@ -50,6 +50,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
+# Two SRAMs on one leaf broke the clock slew limit at TT (83 ps against 60 in
+# r11), so each leaf takes one SRAM at most.
+set sram_leaves {}
 foreach held $held_pins {
   lassign $held iterm net_name
   lassign [$iterm getAvgXY] found x y
@@ -57,6 +60,9 @@ foreach held $held_pins {
   set best_distance inf
   if {[dict exists $registers_on $net_name]} {
     foreach clock_pin [dict get $registers_on $net_name] {
+      if {[[$clock_pin getNet] getName] in $sram_leaves} {
+        continue
+      }
       lassign [$clock_pin getAvgXY] found register_x register_y
       set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
       if {$distance < $best_distance} {
@@ -66,6 +72,7 @@ foreach held $held_pins {
     }
   }
   $iterm connect $nearest
+  lappend sram_leaves [$nearest getName]
 
   # The leaf buffer was sized for its registers alone, and the SRAM's pin and
   # wire raised the slew at all its sinks, so the buffer takes the largest size.

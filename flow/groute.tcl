@@ -18,6 +18,41 @@ if {$repair_vt_swap} {
 }
 repair_timing -hold -hold_margin $repair_hold_margin {*}$hold_repair_options
 
+# SCAN ENABLE
+# Both modes hold scan_en constant, so no repair saw the slew of its tree,
+# which switches when the tester enters and leaves shift; sign-off found 21
+# pins of it over the limit in r11. Its tree is repaired with the case
+# analysis lifted, and kept from later sizing.
+set scan_enable [get_ports -quiet $scan_enable_port]
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+  repair_design
+  set_case_analysis 0 $scan_enable
+  set tree_cells {}
+  set nets [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isInputSignal] && ![$master isSequential] && [$master getType] eq "CORE"
+          && [regexp {^(BUF|INV|HB)} [$master getName]] && $inst ni $tree_cells} {
+        lappend tree_cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach inst $tree_cells {
+    set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+  }
+  puts "scan enable tree: [llength $tree_cells] cells kept"
+}
+
 # PORT BUFFERS
 # Every input that switches needs a buffer of its own. Repair takes some of
 # those out again, so an input that still meets logic gets one here.
