@@ -3,10 +3,12 @@ Olallie-BMS integration notes
 
 Olallie-BMS reaches the receiver as one hard block, ``bms_top``, with the
 eight copies of the lane partition inside it. The figures in these notes come
-from the layout of run r09, which passed the sign-off command at both levels,
-and each table names that run so that it can be refreshed from a later
-layout. The ports, registers and reset behaviour are specified in the
-interface document (Olallie-BMS interface).
+from the layout of the closing run r11, and each table names that run so that
+it can be refreshed from a later layout. The lane passed the sign-off command.
+The top failed two of its checks, on the slew of the ``scan_en`` tree at SS
+and the clock slew of one leaf at TT (see Clocks and Scan), and passed the
+others that apply to it. The ports, registers and reset behaviour are
+specified in the interface document (Olallie-BMS interface).
 
 Outline and pins
 ----------------
@@ -24,7 +26,7 @@ The east edge has no pins. Pins on the west edge are on the horizontal layers
 M4 and M6, and those on the north and south edges on the vertical layers M5
 and M7.
 
-.. list-table:: Signal pins, run r09 (from the top's LEF)
+.. list-table:: Signal pins, run r11 (from the top's LEF)
    :header-rows: 1
 
    * - edge
@@ -119,7 +121,7 @@ edge. M8 straps run east to west over the spine and over each lane, and M7
 straps carry them down to the lanes' own M6 grids. The strap sizes are those
 of the top's power grid settings, and the centres are read from its DEF.
 
-.. list-table:: M8 and M9 straps, run r09
+.. list-table:: M8 and M9 straps, run r11
    :header-rows: 1
 
    * - layer
@@ -163,7 +165,7 @@ Sign-off computes the drop with ideal supplies at the pins, at the power of
 the workload below, so the drop of the chip's own grid up to the M9 pins is
 not part of it.
 
-.. list-table:: Static IR drop at sign-off, run r09
+.. list-table:: Static IR drop at sign-off, run r11
    :header-rows: 1
 
    * - level
@@ -174,56 +176,56 @@ not part of it.
    * - top
      - VDD
      - 2.5%
-     - 1.339% (9.37 mV)
+     - 1.333% (9.33 mV)
      - ``u_capture_mem_5`` SRAM
    * - top
      - VSS
      - 2.5%
-     - 1.200% (8.40 mV)
+     - 1.203% (8.42 mV)
      - ``u_capture_mem_6`` SRAM
    * - lane
      - VDD
      - 0.5%
-     - 0.216% (1.51 mV)
-     - a ``clk_core`` leaf buffer
+     - 0.228% (1.59 mV)
+     - a NOR2 cell of the sequencer
    * - lane
      - VSS
      - 0.5%
-     - 0.233% (1.63 mV)
-     - a clock leaf buffer
+     - 0.217% (1.52 mV)
+     - a ``clk_core`` leaf buffer
 
 The power comes from the bench's ``workload`` test run on the routed netlist
 with its parasitics, in the func mode at TT, with ``clk_core`` at 813.8 ps.
 The test configures all eight lanes, captures one symbol in each, sweeps all
 1,024 IDs on every lane at once, scans the four carriers for peaks, and runs
 estimates and measurements that include a TRS pair, in 47,991.6 ns
-(9,612.8 nJ). Glitch power is not counted.
+(9,519.4 nJ). Glitch power is not counted.
 
-.. list-table:: Power on the workload, run r09 (TT)
+.. list-table:: Power on the workload, run r11 (TT)
    :header-rows: 1
 
    * - part
      - power (mW)
-   * - eight lanes, 6.697 mW each from the lane's own run
-     - 53.6
+   * - eight lanes, 6.546 mW each from the lane's own run
+     - 52.4
    * - sixteen SRAMs: 55.2 from their Liberty views, and 4 per 256x64 and 6
        per 256x128 added by the sign-off configuration
      - 135.2
    * - top registers
      - 5.9
    * - top clock tree
-     - 4.5
+     - 4.1
    * - top combinational logic
-     - 1.1
+     - 0.7
    * - total
-     - 200.3
+     - 198.4
 
 Clocks
 ------
 
 ``clk_core`` (813.8 ps) is the only clock the chip supplies in func. It
 enters on M4 at the west edge, 170.460 um up, and its pin loads the chip's
-tree with 3.53 fF at SS. The divider flops, the buffers that start
+tree with 3.24 fF at SS. The divider flops, the buffers that start
 ``clk_div2`` and ``clk_div4``, and the three clock muxes are fixed within
 14 um of the pin. Each clock then has a tree of its own. The divided clocks
 are made inside the block, so no divided clock is an input.
@@ -232,44 +234,51 @@ The chip's tree should treat the ``clk_core`` pin as a sink with a pin
 insertion delay equal to the mean arrival at the block's registers, so that
 the block's registers take the edge together with the chip's. Every port
 budget below counts from that mean arrival. The Liberty views give minimum
-and maximum clock tree paths instead (14 to 42 ps and 458 to 490 ps at SS, over
+and maximum clock tree paths instead (14 to 42 ps and 427 to 459 ps at SS, over
 the input slew range). Their minimum is the divider flops' early branch and
 their maximum the latest register, so neither is a balance point.
 
-.. list-table:: Clock arrival from the ``clk_core`` pin, run r09 (ps)
+.. list-table:: Clock arrival from the ``clk_core`` pin, run r11 (ps)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - mean arrival at the registers, ``clk_core``
-     - 422.0
-     - 254.8
+     - 399.0
+     - 249.2
    * - mean arrival at the registers, ``clk_div2``
-     - 432.0
-     - 247.1
+     - 406.1
+     - 230.8
    * - mean arrival at the registers, ``clk_div4``
-     - 420.1
-     - 237.7
+     - 396.7
+     - 228.0
    * - latest arrival, ``clk_core`` (limit 600 at SS)
-     - 483.8
-     - 292.8
+     - 460.8
+     - 290.0
    * - exchanging sinks of the three clocks
-     - 401.0 to 460.5
-     - 233.5 to 273.7
+     - 379.0 to 426.5
+     - 222.5 to 268.8
    * - RE capture flops, ``clk_div2`` (window 360 to 420 at SS)
-     - 392.4 to 396.8
-     - 214.1 to 216.7
+     - 375.0 to 379.5
+     - 201.9 to 204.7
    * - divider flops, ``div2_q`` and ``div4_q`` clock pins
-     - 26.4, 42.0
-     - 14.6, 23.6
+     - 25.5, 73.4
+     - 14.2, 42.2
    * - mean arrival of ``scan_clk`` at the registers, shift
-     - 523.2
-     - 309.2
+     - 520.5
+     - 318.5
 
 The mean arrivals are those of the sign-off timer, and the other rows come
 from the project's clock report on the same layout. At TT the three mean
-arrivals are 314.8, 314.0 and 303.7 ps.
+arrivals are 303.3, 293.6 and 289.0 ps.
+
+In run r11 the clock slew misses its limit at one leaf, and that alone fails
+the top's clocks check. The leaf buffer ``clkbuf_leaf_158__12561_`` drives
+the clock pins of 22 registers and of two hypothesis buffer SRAMs
+(``u_hyp_accum_0`` and ``u_hyp_accum_2``), and all 24 pins see more than the
+60 ps limit at TT, 83.3 ps at worst. Every other clock figure of the check
+passed, port skew included.
 
 The three functional clocks, ``clk_core``, ``clk_div2`` and ``clk_div4``, are
 one synchronous family. Every rising edge of a divided clock falls on a rising
@@ -285,12 +294,12 @@ FFT block
 * The RE bus is sampled by the first flops behind the west pins, with only
   input buffers ahead of them.
 * ``clk_div2`` at the RE capture flops lands within 360 to 420 ps of the
-  ``clk_core`` pin at SS (392.4 to 396.8 ps in run r09). These 106 flops take
+  ``clk_core`` pin at SS (375.0 to 379.5 ps in run r11). These 106 flops take
   a branch of their own from the root of ``clk_div2``, ahead of the common
   target. The FFT block balances its launch flops to that window.
 * The RE budget gives the FFT block 1,058 ps of the 1,627.6 ps ``clk_div2``
   period, from the mean ``clk_div2`` arrival at the block's registers to the
-  pin. The capture flops are clocked 35 to 40 ps ahead of that mean at SS,
+  pin. The capture flops are clocked 27 to 31 ps ahead of that mean at SS,
   and the block's share of the period covers the difference.
 * Both REs of a beat belong to the symbol that ``re_slot`` and ``re_symbol``
   give.
@@ -307,10 +316,10 @@ Divider sync
   that samples the pulse high is a rising edge of both divided clocks.
 * A ``div_sync`` outside reset that moves the phase sets ``STATUS`` bit 3.
   Software should treat that as a fault of the chip's divider sync.
-* ``div_sync`` ends at the two divider flops, which are clocked 26.4 and
-  42.0 ps after the pin at SS, not at the balanced tree, so its budget is
+* ``div_sync`` ends at the two divider flops, which are clocked 25.5 and
+  73.4 ps after the pin at SS, not at the balanced tree, so its budget is
   small. The pin must see the new value no later than 81.4 ps after the mean
-  ``clk_core`` arrival (503.4 ps after the pin edge at SS, 336.2 ps at FF),
+  ``clk_core`` arrival (480.4 ps after the pin edge at SS, 330.6 ps at FF),
   and no earlier than that mean arrival. The chip's divider
   sync register should sit near its clock root and launch at about the time
   the block's ``clk_core`` pin sees the edge.
@@ -480,8 +489,11 @@ Scan
 * ``scan_clk``, ``scan_mode`` and ``scan_en`` sit at the west end of the
   south edge, nearest the clock muxes beside ``clk_core``. The tester's
   port timing in shift counts from the mean ``scan_clk`` arrival at the
-  registers (523.2 ps at SS in run r09), so a late ``scan_clk`` at the pin
+  registers (520.5 ps at SS in run r11), so a late ``scan_clk`` at the pin
   moves every shift port budget with it.
+* The ``scan_en`` tree misses the 320 ps slew limit at SS in run r11, which
+  fails the top's electrical check. The tree has 21 pins over the limit in
+  both modes, at 400.8 ps at worst, and passes at TT and FF.
 
 SRAM views
 ----------
@@ -493,9 +505,9 @@ of 5%, and their power is what their Liberty views and the sign-off
 configuration state. Everything that rests on those views is an estimate:
 
 * the slack of every path into and out of an SRAM, at every corner,
-* 135.2 mW of the 200.3 mW of the workload (run r09),
-* the IR drop at the top, whose worst points are at capture SRAMs (1.339% on
-  VDD and 1.200% on VSS in run r09).
+* 135.2 mW of the 198.4 mW of the workload (run r11),
+* the IR drop at the top, whose worst points are at capture SRAMs (1.333% on
+  VDD and 1.203% on VSS in run r11).
 
 The SRAMs have no layout of their own here. The merged GDS holds them as
 empty cells, and the block's LVS and DRC took them as their LEF pins. The
@@ -513,7 +525,7 @@ session of its own, from the constraints without their driving cells, so the
 fast view keeps its own clock-to-output delays. The lane's views are those of
 the partition placed eight times. The SPEF files come from sign-off's own
 extraction, which includes the via resistances. The router's extraction reads
-up to 19 ps apart from it on the worst shift path.
+up to 6.4 ps apart from it in run r11, on the worst func setup path at FF.
 
 The hand-off constraints stand alone. The project's constraints take their
 port references from the sign-off command's SDC helper, which finds the mean
@@ -528,8 +540,11 @@ Before the list of sums is written, each mode and corner is timed in a fresh
 session that runs in a copy of the hand-off and reads nothing but it and the
 cell and SRAM libraries. A file trace of each session shows that, and that
 the helper is never looked for. The top view, with the lanes by their
-Liberty views, must agree with sign-off within 2 ps in setup and hold. A flat
-view with the lanes as netlists is printed beside the project's flat timing.
+Liberty views, must agree with sign-off within 2 ps in setup and hold. In run
+r11 it did not in shift. Its slack read 3.5 ps (setup) and 5.5 ps (hold) above
+sign-off's at SS and 2.7 ps (setup) above it at FF, so the comparison failed
+and no list of sums was written. A flat view with the lanes as netlists is
+printed beside the project's flat timing.
 The constraints that each session read back must equal, line for line, those
 resolved with the helper.
 

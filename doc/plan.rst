@@ -270,13 +270,13 @@ The layout adds cells for repair during placement, setup and hold repair,
 the clock trees and the port buffers. The plan is corrected to the figures of
 the closing run r11, which built both levels from a clean checkout:
 
-==========  ============  ===========  ==============  ===============
-level       requirements  synthesized  placed (r11)    corrected plan
-==========  ============  ===========  ==============  ===============
-lane        24,000        28,114       30,421          30,500
-top logic   16,000        31,020       39,736          40,000
-total       about 210,000 255,932      283,104         284,000
-==========  ============  ===========  ==============  ===============
+==========  =============  ===========  ==============  ===============
+level       requirements   synthesized  placed (r11)    corrected plan
+==========  =============  ===========  ==============  ===============
+lane        24,000         28,114       30,421          30,500
+top logic   16,000         31,020       39,736          40,000
+total       about 210,000  255,932      283,104         284,000
+==========  =============  ===========  ==============  ===============
 
 The cells of the final layout by the stage that added them (r11,
 ``make cell-account``):
@@ -363,7 +363,7 @@ are built:
 * The RE capture flops take a ``clk_div2`` branch of their own from the
   root. A leaf buffer drives every 24 flops, and delay buffers go in ahead
   of the leaf buffers until the flops' late arrival in the placement
-  estimate reaches 425 ps at SS. Routed, that is 392 to 397 ps (run r09).
+  estimate reaches 425 ps at SS. Routed, that is 375 to 380 ps (run r11).
 * Each SRAM clock pin is joined to the leaf of the nearest register on its
   clock. Clock gates sit higher in the tree and are passed over, since
   their nets would clock the SRAM early.
@@ -387,12 +387,12 @@ this gives 105.408 x 71.280 um, on the row and site grid so that every copy
 keeps its pins on track. All pins are on the north edge. South-row lanes are
 placed R0 and north-row lanes MX, so every lane's pin edge faces the spine.
 
-The routed lane of run r09 is drawn below, north edge up, with its pins along
+The routed lane of run r11 is drawn below, north edge up, with its pins along
 that edge and the horizontal M6 supply straps that the top's M7 straps land
 on.
 
 .. image:: images/bms_lane_routed.png
-   :alt: Routed bms_lane, run r09
+   :alt: Routed bms_lane, run r11
 
 The top follows from the lane. Two lanes and a spine of 115.02 um make
 the height, and four lanes and three channels of 9.936 um, with edge
@@ -412,14 +412,14 @@ edge above the channel between lanes 1 and 2, the RE bus and ``clk_core``
 on the west edge at spine height, and the scan ports on the south edge,
 each lane column's chains in the channel west of it.
 
-The spine of run r09 is drawn below, west to the left, with only its clock
+The spine of run r11 is drawn below, west to the left, with only its clock
 wires. Each capture SRAM is labelled with its lane (south row below, north
 row above) and each hypothesis buffer with its carrier. The RE capture flops
 (yellow) sit against the west pins, with the leaf and delay buffers of their
 ``clk_div2`` branch and its wires (red).
 
 .. image:: images/bms_top_spine.png
-   :alt: Spine of bms_top, run r09, with the RE capture branch highlighted
+   :alt: Spine of bms_top, run r11, with the RE capture branch highlighted
 
 Power uses M8 and M9 meshes over the whole die and M7 straps down to the
 lanes' M6 pins. The static IR-drop limit of 3% is shared as 2.5% at the top

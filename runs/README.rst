@@ -143,18 +143,40 @@ estimates.
      - 39,736 (top), 30,421 (lane)
      - 6,600
 
+   * - r11
+     - aca046e
+     - both, closing run from a clean clone (release 1.0)
+     - GDS, sign-off, hand-off, own checks
+     - +16.4
+     - 0
+     - +2.3 (FF), shift +2.3 (FF)
+     - 0
+     - 0
+     - 39,736 (top), 30,421 (lane)
+     - 6,600
+
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
 ``r05_top_tree_congestion.rst``, ``r06_top_routed.rst``,
 ``r07_top_first_signoff.rst``, ``r08_clean_rebuild.rst``,
-``r09_clock_roots_and_shift.rst``, ``r10_placed_size.rst``.
+``r09_clock_roots_and_shift.rst``, ``r10_placed_size.rst``,
+``r11_closing_run.rst``.
 
-Sign-off excerpts: ``signoff_bms_lane.txt`` holds the lane's whole run on
-the layout built for r09 (the same, byte for byte, as r04's and r08's),
-which ends in SIGNOFF PASS, as the run at 3809e3c on r04 did. ``signoff_bms_top.txt``
-holds the top's third whole run on the layout of r09 (see r09), and
-``signoff_bms_top_r07.txt`` the lines of the top's first whole run (r07)
-that had reported when it was committed.
+Sign-off excerpts: ``signoff_bms_lane.txt`` and ``signoff_bms_top.txt`` hold
+the sign-off command's output for both levels in r11, the closing run: the
+lane ends in SIGNOFF PASS and the top in SIGNOFF FAIL on two checks (see
+r11). ``signoff_bms_top_r07.txt`` holds the lines of the top's first whole
+run (r07) that had reported when it was committed. ``clock_report_r11.txt``
+is the project's clock report at SS and FF on the layout of r11, generated
+by ``make clock-report-text``.
+
+Release 1.0
+-----------
+
+Release 1.0 is aca046e, built and judged by run r11. It is not signed off:
+the top failed the sign-off command's ``electrical`` and ``clocks`` checks,
+whose causes the flow fixes from 98898fd on, and the hand-off's timing
+check failed in shift mode. See ``r11_closing_run.rst``.
 
 RTL freeze
 ----------

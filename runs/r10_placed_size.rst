@@ -57,17 +57,17 @@ Trials at 4 threads, each from the floorplan, with the lane of r09 and the
 settings named. Flow figures are the router's own at SS and FF with the
 lanes by their views, flat figures come from ``make flat-timing``:
 
-==================================  ========  ========  ========  ========
-figure                              r09       A         B         C
-==================================  ========  ========  ========  ========
-top cells after placement           45,201    35,670    34,894    35,671
-top cells after global route        63,108    42,444    42,547    39,421
-top cells after the ECO             64,233    42,499    42,582    39,736
-routed setup at SS before the ECO   +22.5     -22.7     -2.4      +10.1
-flat func setup at SS               +22.8     +5.8      not run   +11.4
-flat func hold at FF                +7.4      +2.4      not run   +5.1
-flat shift hold at SS, FF           +5.1 +6.1 not run   not run   +10.9 +4.3
-==================================  ========  ========  ========  ========
+==================================  ==========  ==========  ==========  ==========
+figure                              r09         A           B           C
+==================================  ==========  ==========  ==========  ==========
+top cells after placement           45,201      35,670      34,894      35,671
+top cells after global route        63,108      42,444      42,547      39,421
+top cells after the ECO             64,233      42,499      42,582      39,736
+routed setup at SS before the ECO   +22.5       -22.7       -2.4        +10.1
+flat func setup at SS               +22.8       +5.8        not run     +11.4
+flat func hold at FF                +7.4        +2.4        not run     +5.1
+flat shift hold at SS, FF           +5.1 +6.1   not run     not run     +10.9 +4.3
+==================================  ==========  ==========  ==========  ==========
 
 A has the noise cures off and pads only missed ends. B also keeps none of
 the timing-driven placement's repairs, which gained nothing and was not

@@ -4,36 +4,36 @@ bms_lane,bench_hypotheses,12
 bms_lane,bench_sweep_cycles,22016
 bms_lane,bench_sweep_latency_cycles,22044
 bms_lane,bench_sweep_passes,86
-bms_lane,cell_area_um2,4430.83
+bms_lane,cell_area_um2,4353.03
 bms_lane,core_area_um2,7166.36
 bms_lane,die_area_um2,7513.48
 bms_lane,excepted_endpoints,0
 bms_lane,exceptions,4
-bms_lane,hold_slack_ns,0.009342
+bms_lane,hold_slack_ns,0.0104
 bms_lane,period_ns,0.8138
-bms_lane,power_mw,6.69716
-bms_lane,setup_slack_ns,0.028197
+bms_lane,power_mw,6.54627
+bms_lane,setup_slack_ns,0.031738
 bms_lane,synth_cells,28114
 bms_lane,timed_endpoints,16318
-bms_lane,wire_length_um,115722
+bms_lane,wire_length_um,114197
 bms_top,bench_cycles,58958
 bms_top,bench_hypotheses,12
 bms_top,bench_sweep_cycles,22016
 bms_top,bench_sweep_latency_cycles,22044
 bms_top,bench_sweep_passes,86
-bms_top,cell_area_um2,8747.91
+bms_top,cell_area_um2,6600.29
 bms_top,core_area_um2,56765.2
 bms_top,die_area_um2,132751
 bms_top,excepted_endpoints,12
 bms_top,exceptions,7
-bms_top,hold_slack_ns,0.004697
+bms_top,hold_slack_ns,0.002315
 bms_top,max_delays_ns,0.8138
 bms_top,period_ns,0.8138
-bms_top,power_mw,200.302
-bms_top,setup_slack_ns,0.027387
+bms_top,power_mw,198.356
+bms_top,setup_slack_ns,0.016395
 bms_top,sweep_cycles_per_pass,256
 bms_top,sweep_hypotheses,1032
 bms_top,sweep_spare_hypotheses,1020
 bms_top,synth_cells,31020
 bms_top,timed_endpoints,45847
-bms_top,wire_length_um,697296
+bms_top,wire_length_um,629090
