@@ -29,6 +29,28 @@ LANE_VIEWS := $(BUILD)/bms_lane/final/bms_lane.lef $(BUILD)/bms_lane/final/bms_l
 VIEWS_bms_lane :=
 VIEWS_bms_top := $(MACRO_LEFS) $(MACRO_LIBS) $(LANE_VIEWS)
 
+# CLOCK GATE LIBRARIES
+# Copies of the kit's sequential libraries whose clock gates pass the clock with scan enable held
+# at 1, so that shift mode times the registers behind the gates (scripts/icg_liberty.py). Every
+# timing session of the layout, the project's scripts and the hand-off reads them; synthesis reads
+# the kit's files.
+ICG_LIBERTY_DIR := $(BUILD)/liberty
+ICG_KIT_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(LANE_CORNERS),\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib)))))
+ICG_LIBS := $(addprefix $(ICG_LIBERTY_DIR)/,$(notdir $(ICG_KIT_LIBS)))
+export ICG_LIBERTY_DIR := $(abspath $(ICG_LIBERTY_DIR))
+
+define icg_liberty
+$(BUILD)/liberty/$(notdir $(1)): $(1) scripts/icg_liberty.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/icg_liberty.py $$< $$@
+endef
+$(foreach lib,$(ICG_KIT_LIBS),$(eval $(call icg_liberty,$(lib))))
+
+.PHONY: icg-liberty
+icg-liberty: $(ICG_LIBS)
+	@test $(words $(ICG_LIBS)) -eq 9 || { echo "expected 9 sequential libraries, found: $(ICG_KIT_LIBS)"; false; }
+
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a new date alone. A layout stage hashes
@@ -61,8 +83,8 @@ $(BUILD)/bms_top/synth/bms_top.v: $(BUILD)/bms_top/synth/inputs.sha
 # $(1) level, $(2) stage, $(3) input of the stage, $(4) its scripts, $(5) its settings,
 # $(6) its environment
 define layout_stage
-$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(VIEWS_$(1)) FORCE
-	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(SDC_$(1)) flow/open.tcl $(FLOW_TOOL_SETTINGS) $(4),$$(LAYOUT_SETTINGS) $(6),flow/$(1).cfg.tcl,$(5))
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(VIEWS_$(1)) $(ICG_LIBS) FORCE
+	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(ICG_LIBS) $(SDC_$(1)) flow/open.tcl $(FLOW_TOOL_SETTINGS) $(4),$$(LAYOUT_SETTINGS) $(6),flow/$(1).cfg.tcl,$(5))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) $(6) \
@@ -143,8 +165,8 @@ $(foreach level,bms_lane bms_top,$(eval $(call final_layout,$(level))))
 # LANE VIEWS
 # Written from the routed lane, one corner per session, from the constraints
 # without their driving cells.
-$(BUILD)/bms_lane/final/views.sha: $(BUILD)/bms_lane/final/bms_lane.odb FORCE
-	$(call content_stamp,$(BUILD)/bms_lane/final/bms_lane.odb $(SDC_bms_lane) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
+$(BUILD)/bms_lane/final/views.sha: $(BUILD)/bms_lane/final/bms_lane.odb $(ICG_LIBS) FORCE
+	$(call content_stamp,$(BUILD)/bms_lane/final/bms_lane.odb $(ICG_LIBS) $(SDC_bms_lane) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
 
 $(BUILD)/bms_lane/final/bms_lane.views.sdc: $(BUILD)/bms_lane/final/views.sha
 	grep -v set_driving_cell $(SDC_bms_lane) > $@
@@ -164,8 +186,8 @@ $(BUILD)/bms_lane/final/bms_lane.lef: $(foreach corner,$(LANE_CORNERS),$(BUILD)/
 TOP_VIEWS := $(BUILD)/bms_top/final/bms_top.lef $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_top/final/bms_top_$(corner).lib)
 LANE_ALL_VIEWS := $(BUILD)/bms_lane/final/bms_lane.lef $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).lib)
 
-$(BUILD)/bms_top/final/views.sha: $(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) FORCE
-	$(call content_stamp,$(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(SDC_bms_top) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_top.cfg.tcl,ROUTING)
+$(BUILD)/bms_top/final/views.sha: $(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(ICG_LIBS) FORCE
+	$(call content_stamp,$(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(ICG_LIBS) $(SDC_bms_top) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_top.cfg.tcl,ROUTING)
 
 $(BUILD)/bms_top/final/bms_top.views.sdc: $(BUILD)/bms_top/final/views.sha
 	grep -v set_driving_cell $(SDC_bms_top) > $@

@@ -16,6 +16,18 @@ foreach view $macro_views {
   }
 }
 
+# The sequential cells are read from the copy whose clock gates pass the clock with scan enable
+# held at 1 (scripts/icg_liberty.py); the rest from the kit.
+proc library_dir {group} {
+  if {$group eq "SEQ"} {
+    if {![info exists ::env(ICG_LIBERTY_DIR)]} {
+      error "ICG_LIBERTY_DIR is not set: the sequential cells' corrected Liberty is needed"
+    }
+    return $::env(ICG_LIBERTY_DIR)
+  }
+  return $::env(PLATFORM_DIR)/lib/NLDM
+}
+
 # Repair after the tree times the slow and fast corners together. A view of
 # the lane is read in the corner's own version.
 set corners SS
@@ -33,7 +45,7 @@ foreach corner $corners {
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
       read_liberty {*}$corner_args \
-        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        [lindex [lsort [glob [library_dir $group]/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
   }
   foreach view $macro_views {

@@ -22,7 +22,7 @@ $(foreach level,bms_top bms_lane,$(foreach corner,$(LANE_CORNERS),$(eval $(call 
 
 define handoff_sdc
 $(HANDOFF_WORK)/sdc/bms_top.$(1).$(2).sdc: scripts/handoff_sdc.tcl constraints/bms_top.$(1).sdc $(BUILD)/bms_top/final/bms_top.v \
-  $(HANDOFF_WORK)/spef/bms_top_$(2).spef $(BUILD)/bms_lane/final/bms_lane.lef $(BUILD)/bms_lane/final/bms_lane_$(2).lib
+  $(HANDOFF_WORK)/spef/bms_top_$(2).spef $(BUILD)/bms_lane/final/bms_lane.lef $(BUILD)/bms_lane/final/bms_lane_$(2).lib $(ICG_LIBS)
 	@mkdir -p $$(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TOP_DIR=$(BUILD)/bms_top/final \
 	HANDOFF_SPEF=$(HANDOFF_WORK)/spef/bms_top_$(2).spef \
@@ -40,7 +40,7 @@ TIMING_DIR ?= $(BUILD)/timing
 HANDOFF_FILES := $(BUILD)/bms_top/final/bms_top.gds $(TOP_VIEWS) $(LANE_ALL_VIEWS) \
   $(BUILD)/bms_top/final/bms_top.v $(BUILD)/bms_lane/final/bms_lane.v \
   $(HANDOFF_SPEFS) \
-  $(HANDOFF_SDCS) $(foreach corner,$(HANDOFF_CORNERS),$(TIMING_DIR)/clock_$(corner).rpt)
+  $(HANDOFF_SDCS) $(foreach corner,$(HANDOFF_CORNERS),$(TIMING_DIR)/clock_$(corner).rpt) $(ICG_LIBS)
 
 $(HANDOFF_WORK)/collected: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_DIR)
@@ -50,7 +50,8 @@ $(HANDOFF_WORK)/collected: $(HANDOFF_FILES)
 
 # CHECK SESSIONS
 # Each mode, corner and view is timed in a fresh session that runs in a copy of the hand-off and
-# reads nothing else but the cell and SRAM libraries. A file trace of the session proves that,
+# reads nothing else but the kit's cell and SRAM libraries; its sequential cells come from the
+# hand-off's corrected copies, and the trace must show them read. A file trace of the session proves that,
 # and that the helper was not even looked for. The top view reads the lanes by their Liberty
 # views as sign-off does, the flat view by their netlists and SPEF as the flat timing does. A flat
 # session holds about 4 GB, so run no more than two at once (make -j2).
@@ -66,13 +67,13 @@ $(HANDOFF_WORK)/check/copied: $(HANDOFF_WORK)/collected scripts/handoff_timing.t
 
 define handoff_check
 $(HANDOFF_COPY)/reports/summary_$(1)_$(2)_$(3).rpt: $(HANDOFF_WORK)/check/copied scripts/handoff_check.py
-	cd $(HANDOFF_COPY) && PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	cd $(HANDOFF_COPY) && PLATFORM_DIR=$(PLATFORM_DIR) ICG_LIBERTY_DIR=. HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	HANDOFF_REPORT_DIR=reports strace -f -qq --seccomp-bpf -e trace=open,openat,openat2 -o ../files_$(1)_$(2)_$(3).trace \
 	  sta -no_init -no_splash -threads 1 -exit handoff_timing.tcl > ../check_$(1)_$(2)_$(3).log 2>&1 \
 	  || { grep -v '^Warning' ../check_$(1)_$(2)_$(3).log | tail -20; false; }
 	$(PYTHON_EXE) scripts/handoff_check.py files $(HANDOFF_WORK)/check/files_$(1)_$(2)_$(3).trace \
 	  --root $(HANDOFF_COPY) --library $(HANDOFF_LIBRARIES) --forbid /opt/signoff $(CURDIR) $(BUILD) \
-	  --expect bms_top.v bms_top_$(3).spef bms_top.$(2).$(3).sdc
+	  --expect bms_top.v bms_top_$(3).spef bms_top.$(2).$(3).sdc $(foreach lib,$(ICG_LIBS),$(if $(findstring _$(3)_nldm_,$(lib)),$(notdir $(lib))))
 endef
 $(foreach view,$(HANDOFF_VIEWS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_check,$(view),$(mode),$(corner))))))

@@ -18,7 +18,7 @@ timing_inputs = $(wildcard $(TIMING_LANE_DIR)/bms_lane.v $(TIMING_LANE_DIR)/bms_
 
 # CLOCK TREE
 define clock_report
-$(TIMING_DIR)/clock_$(1).rpt: scripts/clock_report.tcl constraints/bms_top.func.sdc $(call timing_inputs,$(1))
+$(TIMING_DIR)/clock_$(1).rpt: scripts/clock_report.tcl constraints/bms_top.func.sdc $(call timing_inputs,$(1)) $(ICG_LIBS)
 	@mkdir -p $$(@D)
 	$(TIMING_ENV) TIMING_CORNER=$(1) \
 	  sta -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/clock_report.tcl > $(TIMING_DIR)/clock_$(1).log 2>&1 \
@@ -29,7 +29,7 @@ $(foreach corner,$(TIMING_CORNERS),$(eval $(call clock_report,$(corner))))
 
 # MODES AND CORNERS
 define flat_timing
-$(TIMING_DIR)/summary_$(1)_$(2).rpt: scripts/flat_timing.tcl constraints/bms_top.$(1).sdc $(call timing_inputs,$(2))
+$(TIMING_DIR)/summary_$(1)_$(2).rpt: scripts/flat_timing.tcl constraints/bms_top.$(1).sdc $(call timing_inputs,$(2)) $(ICG_LIBS)
 	@mkdir -p $$(@D)
 	$(TIMING_ENV) TIMING_MODE=$(1) TIMING_CORNER=$(2) \
 	  sta -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/flat_timing.tcl > $(TIMING_DIR)/flat_$(1)_$(2).log 2>&1 \

@@ -10,10 +10,21 @@ set sdc constraints/bms_top.func.sdc
 set lane_netlist $lane_dir/bms_lane.v
 set lane_spef $lane_dir/bms_lane_$corner.spef
 set top_netlist $top_dir/bms_top.v
+# The sequential cells are read from the copy whose clock gates pass the clock with scan enable
+# held at 1 (scripts/icg_liberty.py); the rest from the kit.
+proc library_dir {group} {
+  if {$group eq "SEQ"} {
+    if {![info exists ::env(ICG_LIBERTY_DIR)]} {
+      error "ICG_LIBERTY_DIR is not set: the sequential cells' corrected Liberty is needed"
+    }
+    return $::env(ICG_LIBERTY_DIR)
+  }
+  return $::env(PLATFORM_DIR)/lib/NLDM
+}
 set libraries {}
 foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    lappend libraries [lindex [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    lappend libraries [lindex [lsort [glob -nocomplain [library_dir $group]/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib

@@ -41,7 +41,7 @@ def check_files(args):
             continue
         if not found:
             continue
-        opened.add(path)
+        opened.add(path if path.startswith("/") else os.path.normpath(path))
         if path.startswith("/"):
             if not (under(absolute, root) or under(absolute, library) or path.startswith(SYSTEM)):
                 refused.append(path)

@@ -15,10 +15,21 @@ foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 lappend lefs $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef $lane_dir/bms_lane.lef
+# The sequential cells are read from the copy whose clock gates pass the clock with scan enable
+# held at 1 (scripts/icg_liberty.py); the rest from the kit.
+proc library_dir {group} {
+  if {$group eq "SEQ"} {
+    if {![info exists ::env(ICG_LIBERTY_DIR)]} {
+      error "ICG_LIBERTY_DIR is not set: the sequential cells' corrected Liberty is needed"
+    }
+    return $::env(ICG_LIBERTY_DIR)
+  }
+  return $::env(PLATFORM_DIR)/lib/NLDM
+}
 set libraries {}
 foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    lappend libraries [lindex [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    lappend libraries [lindex [lsort [glob -nocomplain [library_dir $group]/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib \
