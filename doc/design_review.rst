@@ -46,7 +46,7 @@ First review of the plan
      - RE capture flops have their own target of 390 +/- 30 ps.
      - Clock report at SS (``make clock-report``). The RE capture flops
        are held off the ``clk_div2`` tree and take a branch of their own
-       from its root (run r11): 375.0 to 379.5 ps at the 106 flops.
+       from its root (run r12): 374.7 to 379.5 ps at the 106 flops.
    * - R4
      - Divider flops balanced as ordinary core sinks put the divided roots
        at 444 to 509 ps, so the RE window and the 715 ps insertion limit
@@ -54,9 +54,9 @@ First review of the plan
      - high
      - Divider flops hang on the ``clk_core`` pin buffer on a branch of
        their own, fixed beside the pin with the three clock muxes.
-     - Clock report at SS (run r11): divider flops at 25.5 and 73.4 ps,
-       divided roots at 159.3 and 184.9 ps, clk_div2 and clk_div4
-       insertion 461.9 and 432.0 ps (limit 715).
+     - Clock report at SS (run r12): divider flops at 25.5 and 73.4 ps,
+       divided roots at 159.3 and 184.7 ps, clk_div2 and clk_div4
+       insertion 459.3 and 435.3 ps (limit 715).
    * - R5
      - The east lane column is 340 um from the clock pin, so a common
        target of 390 ps cannot be met with RVT clock cells.
@@ -64,8 +64,8 @@ First review of the plan
      - One common target T (about 460 ps) for all exchanging sinks, LVT
        clock buffers and gates.
      - Clock report at SS on the routed top with the routed lanes (run
-       r11): every exchanging sink at 379.0 to 426.5 ps (T = 402.8 ps),
-       lane to top skew 41.4 ps, core to divided skew at most 45.0 ps.
+       r12): every exchanging sink at 386.8 to 423.8 ps (T = 405.3 ps),
+       lane to top skew 26.4 ps, core to divided skew at most 36.6 ps.
    * - R6
      - Without scaling, a wrong ID at -12 dBFS sums near 2^37 in a pass, so
        every metric saturates and the peak scan reports all IDs or none.
@@ -140,11 +140,11 @@ First review of the plan
      - medium
      - SRAM clock pins hang on the register tree. Hold buffers are counted
        in the placed-cell figure.
-     - Clock report at SS and FF (run r11): SRAM clock pins 9.1 to
-       43.8 ps (SS) and 6.5 to 31.0 ps (FF) from the flops that drive
-       them, with no SRAM pin on a clock gate's net. The ECO, which pads
-       hold in func and shift at once, added 315 cells to the routed top,
-       counted in the placed total.
+     - Clock report at SS and FF (run r12): SRAM clock pins 9.2 to
+       25.8 ps (SS) and 6.1 to 20.6 ps (FF) from the flops that drive
+       them, with no SRAM pin on a clock gate's net and one SRAM at most
+       on a leaf. The ECO, which pads hold in func and shift at once,
+       added 225 cells to the routed top, counted in the placed total.
 
 Second review of the plan
 -------------------------

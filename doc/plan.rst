@@ -268,33 +268,33 @@ logic, about 210,000 placed cells in all. Synthesis at 12 hypotheses gives
 28,114 cells per lane and 31,020 at the top, of which 10,167 are registers.
 The layout adds cells for repair during placement, setup and hold repair,
 the clock trees and the port buffers. The plan is corrected to the figures of
-the closing run r11, which built both levels from a clean checkout:
+the closing run r12, which built both levels from a clean checkout:
 
 ==========  =============  ===========  ==============  ===============
-level       requirements   synthesized  placed (r11)    corrected plan
+level       requirements   synthesized  placed (r12)    corrected plan
 ==========  =============  ===========  ==============  ===============
 lane        24,000         28,114       30,421          30,500
-top logic   16,000         31,020       39,736          40,000
-total       about 210,000  255,932      283,104         284,000
+top logic   16,000         31,020       39,674          40,000
+total       about 210,000  255,932      283,042         284,000
 ==========  =============  ===========  ==============  ===============
 
-The cells of the final layout by the stage that added them (r11,
-``make cell-account``):
+The cells of the final layout by the stage that added them (r12,
+``make cell-account``; area in um2):
 
 ===================================  ==================  ==================
 origin                               lane                top
 ===================================  ==================  ==================
-synthesized, kept                    27,855              30,383
-repair in timing-driven placement    744                 3,336
-setup repair                         721                 1,750
-hold repair, both modes              943                 3,065
-clock tree                           150                 619
-tie cells                            0                   287
-slew, capacitance and wire repair    2                   184
-port buffers                         2                   84
-RE capture branch, shift balance     0                   23
-scan output buffers, lockups         4                   5
-total                                30,421              39,736
+synthesized, kept                    27,855 (4,148)      30,468 (5,813)
+repair in timing-driven placement    744 (64.4)          3,355 (259.1)
+setup repair                         721 (44.7)          1,727 (150.9)
+hold repair, both modes              943 (58.8)          2,911 (221.2)
+clock tree                           150 (36.1)          619 (110.6)
+tie cells                            0                   287 (12.6)
+slew, capacitance and wire repair    2 (0.4)             194 (19.8)
+port buffers                         2 (0.2)             85 (8.3)
+RE capture branch, shift balance     0                   23 (3.1)
+scan output buffers, lockups         4 (0.3)             5 (0.7)
+total                                30,421 (4,353)      39,674 (6,599)
 ===================================  ==================  ==================
 
 The eight lanes' synthesized logic alone exceeds the requirements' total,
@@ -363,7 +363,7 @@ are built:
 * The RE capture flops take a ``clk_div2`` branch of their own from the
   root. A leaf buffer drives every 24 flops, and delay buffers go in ahead
   of the leaf buffers until the flops' late arrival in the placement
-  estimate reaches 425 ps at SS. Routed, that is 375 to 380 ps (run r11).
+  estimate reaches 425 ps at SS. Routed, that is 374.7 to 379.5 ps (run r12).
 * Each SRAM clock pin is joined to the leaf of the nearest register on its
   clock. Clock gates sit higher in the tree and are passed over, since
   their nets would clock the SRAM early.
@@ -387,12 +387,12 @@ this gives 105.408 x 71.280 um, on the row and site grid so that every copy
 keeps its pins on track. All pins are on the north edge. South-row lanes are
 placed R0 and north-row lanes MX, so every lane's pin edge faces the spine.
 
-The routed lane of run r11 is drawn below, north edge up, with its pins along
+The routed lane of run r12 is drawn below, north edge up, with its pins along
 that edge and the horizontal M6 supply straps that the top's M7 straps land
 on.
 
 .. image:: images/bms_lane_routed.png
-   :alt: Routed bms_lane, run r11
+   :alt: Routed bms_lane, run r12
 
 The top follows from the lane. Two lanes and a spine of 115.02 um make
 the height, and four lanes and three channels of 9.936 um, with edge
@@ -412,14 +412,14 @@ edge above the channel between lanes 1 and 2, the RE bus and ``clk_core``
 on the west edge at spine height, and the scan ports on the south edge,
 each lane column's chains in the channel west of it.
 
-The spine of run r11 is drawn below, west to the left, with only its clock
+The spine of run r12 is drawn below, west to the left, with only its clock
 wires. Each capture SRAM is labelled with its lane (south row below, north
 row above) and each hypothesis buffer with its carrier. The RE capture flops
 (yellow) sit against the west pins, with the leaf and delay buffers of their
 ``clk_div2`` branch and its wires (red).
 
 .. image:: images/bms_top_spine.png
-   :alt: Spine of bms_top, run r11, with the RE capture branch highlighted
+   :alt: Spine of bms_top, run r12, with the RE capture branch highlighted
 
 Power uses M8 and M9 meshes over the whole die and M7 straps down to the
 lanes' M6 pins. The static IR-drop limit of 3% is shared as 2.5% at the top

@@ -269,3 +269,5 @@ the run's build folder. It is not signed off: the top fails the sign-off
 command's ``electrical`` and ``clocks`` checks for the causes above. The
 fixes follow in later commits, and only a whole ``make signoff`` on them can
 sign the release off.
+
+That run is r12 (``r12_closing_run.rst``), in which both levels sign off.

@@ -21,19 +21,19 @@ bms_top,bench_hypotheses,12
 bms_top,bench_sweep_cycles,22016
 bms_top,bench_sweep_latency_cycles,22044
 bms_top,bench_sweep_passes,86
-bms_top,cell_area_um2,6600.29
+bms_top,cell_area_um2,6599.27
 bms_top,core_area_um2,56765.2
 bms_top,die_area_um2,132751
 bms_top,excepted_endpoints,12
 bms_top,exceptions,7
-bms_top,hold_slack_ns,0.002315
+bms_top,hold_slack_ns,0.002471
 bms_top,max_delays_ns,0.8138
 bms_top,period_ns,0.8138
-bms_top,power_mw,198.356
-bms_top,setup_slack_ns,0.016395
+bms_top,power_mw,198.391
+bms_top,setup_slack_ns,0.01597
 bms_top,sweep_cycles_per_pass,256
 bms_top,sweep_hypotheses,1032
 bms_top,sweep_spare_hypotheses,1020
 bms_top,synth_cells,31020
 bms_top,timed_endpoints,45847
-bms_top,wire_length_um,629090
+bms_top,wire_length_um,629477
