@@ -3,12 +3,13 @@ Olallie-BMS integration notes
 
 Olallie-BMS reaches the receiver as one hard block, ``bms_top``, with the
 eight copies of the lane partition inside it. The figures in these notes come
-from the layout of the closing run r11, and each table names that run so that
-it can be refreshed from a later layout. The lane passed the sign-off command.
-The top failed two of its checks, on the slew of the ``scan_en`` tree at SS
-and the clock slew of one leaf at TT (see Clocks and Scan), and passed the
-others that apply to it. The ports, registers and reset behaviour are
-specified in the interface document (Olallie-BMS interface).
+from the layout of the closing run r12, and each table names that run so that
+it can be refreshed from a later layout. In run r12 both levels passed the
+sign-off command: the lane passed the 27 checks that apply to it and the top
+the 29 that apply to it, the clock slew at TT and the slew of the ``scan_en``
+tree at SS included (see Clocks and Scan). The hand-off views agree with
+sign-off in both modes (see Hand-off views). The ports, registers and reset
+behaviour are specified in the interface document (Olallie-BMS interface).
 
 Outline and pins
 ----------------
@@ -26,7 +27,7 @@ The east edge has no pins. Pins on the west edge are on the horizontal layers
 M4 and M6, and those on the north and south edges on the vertical layers M5
 and M7.
 
-.. list-table:: Signal pins, run r11 (from the top's LEF)
+.. list-table:: Signal pins, run r12 (from the top's LEF)
    :header-rows: 1
 
    * - edge
@@ -121,7 +122,7 @@ edge. M8 straps run east to west over the spine and over each lane, and M7
 straps carry them down to the lanes' own M6 grids. The strap sizes are those
 of the top's power grid settings, and the centres are read from its DEF.
 
-.. list-table:: M8 and M9 straps, run r11
+.. list-table:: M8 and M9 straps, run r12
    :header-rows: 1
 
    * - layer
@@ -165,7 +166,7 @@ Sign-off computes the drop with ideal supplies at the pins, at the power of
 the workload below, so the drop of the chip's own grid up to the M9 pins is
 not part of it.
 
-.. list-table:: Static IR drop at sign-off, run r11
+.. list-table:: Static IR drop at sign-off, run r12
    :header-rows: 1
 
    * - level
@@ -176,7 +177,7 @@ not part of it.
    * - top
      - VDD
      - 2.5%
-     - 1.333% (9.33 mV)
+     - 1.336% (9.35 mV)
      - ``u_capture_mem_5`` SRAM
    * - top
      - VSS
@@ -199,9 +200,9 @@ with its parasitics, in the func mode at TT, with ``clk_core`` at 813.8 ps.
 The test configures all eight lanes, captures one symbol in each, sweeps all
 1,024 IDs on every lane at once, scans the four carriers for peaks, and runs
 estimates and measurements that include a TRS pair, in 47,991.6 ns
-(9,519.4 nJ). Glitch power is not counted.
+(9,521.1 nJ, run r12). Glitch power is not counted.
 
-.. list-table:: Power on the workload, run r11 (TT)
+.. list-table:: Power on the workload, run r12 (TT)
    :header-rows: 1
 
    * - part
@@ -214,7 +215,7 @@ estimates and measurements that include a TRS pair, in 47,991.6 ns
    * - top registers
      - 5.9
    * - top clock tree
-     - 4.1
+     - 4.2
    * - top combinational logic
      - 0.7
    * - total
@@ -225,7 +226,7 @@ Clocks
 
 ``clk_core`` (813.8 ps) is the only clock the chip supplies in func. It
 enters on M4 at the west edge, 170.460 um up, and its pin loads the chip's
-tree with 3.24 fF at SS. The divider flops, the buffers that start
+tree with 3.22 fF at SS (run r12). The divider flops, the buffers that start
 ``clk_div2`` and ``clk_div4``, and the three clock muxes are fixed within
 14 um of the pin. Each clock then has a tree of its own. The divided clocks
 are made inside the block, so no divided clock is an input.
@@ -234,51 +235,51 @@ The chip's tree should treat the ``clk_core`` pin as a sink with a pin
 insertion delay equal to the mean arrival at the block's registers, so that
 the block's registers take the edge together with the chip's. Every port
 budget below counts from that mean arrival. The Liberty views give minimum
-and maximum clock tree paths instead (14 to 42 ps and 427 to 459 ps at SS, over
-the input slew range). Their minimum is the divider flops' early branch and
-their maximum the latest register, so neither is a balance point.
+and maximum clock tree paths instead (14 to 42 ps and 425 to 457 ps at SS, over
+the input slew range, in run r12). Their minimum is the divider flops' early
+branch and their maximum the latest register, so neither is a balance point.
 
-.. list-table:: Clock arrival from the ``clk_core`` pin, run r11 (ps)
+.. list-table:: Clock arrival from the ``clk_core`` pin, run r12 (ps)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - mean arrival at the registers, ``clk_core``
-     - 399.0
-     - 249.2
+     - 403.4
+     - 252.6
    * - mean arrival at the registers, ``clk_div2``
-     - 406.1
-     - 230.8
+     - 407.1
+     - 231.5
    * - mean arrival at the registers, ``clk_div4``
-     - 396.7
-     - 228.0
+     - 399.7
+     - 230.5
    * - latest arrival, ``clk_core`` (limit 600 at SS)
-     - 460.8
-     - 290.0
+     - 450.4
+     - 283.6
    * - exchanging sinks of the three clocks
-     - 379.0 to 426.5
-     - 222.5 to 268.8
+     - 386.8 to 423.8
+     - 222.9 to 262.9
    * - RE capture flops, ``clk_div2`` (window 360 to 420 at SS)
-     - 375.0 to 379.5
-     - 201.9 to 204.7
+     - 374.7 to 379.5
+     - 201.9 to 205.1
    * - divider flops, ``div2_q`` and ``div4_q`` clock pins
      - 25.5, 73.4
      - 14.2, 42.2
    * - mean arrival of ``scan_clk`` at the registers, shift
-     - 520.5
-     - 318.5
+     - 533.3
+     - 324.2
 
 The mean arrivals are those of the sign-off timer, and the other rows come
 from the project's clock report on the same layout. At TT the three mean
-arrivals are 303.3, 293.6 and 289.0 ps.
+arrivals are 307.0, 294.5 and 291.6 ps.
 
-In run r11 the clock slew misses its limit at one leaf, and that alone fails
-the top's clocks check. The leaf buffer ``clkbuf_leaf_158__12561_`` drives
-the clock pins of 22 registers and of two hypothesis buffer SRAMs
-(``u_hyp_accum_0`` and ``u_hyp_accum_2``), and all 24 pins see more than the
-60 ps limit at TT, 83.3 ps at worst. Every other clock figure of the check
-passed, port skew included.
+In run r12 the clock slew meets the specification's 60 ps limit at TT on
+every clock pin of the top, and the top's clocks check passed. The worst is
+59.121 ps, at ``u_router.re_iq[6]$_DFF_P_/CLK``, and none of the 10,169 clock
+pins in func (10,167 in shift) is over the limit. Each clock leaf buffer
+drives the clock pin of one SRAM at most. Every other clock figure of the
+check passed too, port skew included.
 
 The three functional clocks, ``clk_core``, ``clk_div2`` and ``clk_div4``, are
 one synchronous family. Every rising edge of a divided clock falls on a rising
@@ -294,13 +295,13 @@ FFT block
 * The RE bus is sampled by the first flops behind the west pins, with only
   input buffers ahead of them.
 * ``clk_div2`` at the RE capture flops lands within 360 to 420 ps of the
-  ``clk_core`` pin at SS (375.0 to 379.5 ps in run r11). These 106 flops take
+  ``clk_core`` pin at SS (374.7 to 379.5 ps in run r12). These 106 flops take
   a branch of their own from the root of ``clk_div2``, ahead of the common
   target. The FFT block balances its launch flops to that window.
 * The RE budget gives the FFT block 1,058 ps of the 1,627.6 ps ``clk_div2``
   period, from the mean ``clk_div2`` arrival at the block's registers to the
-  pin. The capture flops are clocked 27 to 31 ps ahead of that mean at SS,
-  and the block's share of the period covers the difference.
+  pin. The capture flops are clocked 28 to 32 ps ahead of that mean at SS in
+  run r12, and the block's share of the period covers the difference.
 * Both REs of a beat belong to the symbol that ``re_slot`` and ``re_symbol``
   give.
 * The REs of one lane arrive in ascending subcarrier order within a symbol.
@@ -317,9 +318,10 @@ Divider sync
 * A ``div_sync`` outside reset that moves the phase sets ``STATUS`` bit 3.
   Software should treat that as a fault of the chip's divider sync.
 * ``div_sync`` ends at the two divider flops, which are clocked 25.5 and
-  73.4 ps after the pin at SS, not at the balanced tree, so its budget is
-  small. The pin must see the new value no later than 81.4 ps after the mean
-  ``clk_core`` arrival (480.4 ps after the pin edge at SS, 330.6 ps at FF),
+  73.4 ps after the pin at SS in run r12, not at the balanced tree, so its
+  budget is small. The pin must see the new value no later than 81.4 ps after
+  the mean ``clk_core`` arrival (484.8 ps after the pin edge at SS, 334.0 ps
+  at FF, in run r12),
   and no earlier than that mean arrival. The chip's divider
   sync register should sit near its clock root and launch at about the time
   the block's ``clk_core`` pin sees the edge.
@@ -489,11 +491,13 @@ Scan
 * ``scan_clk``, ``scan_mode`` and ``scan_en`` sit at the west end of the
   south edge, nearest the clock muxes beside ``clk_core``. The tester's
   port timing in shift counts from the mean ``scan_clk`` arrival at the
-  registers (520.5 ps at SS in run r11), so a late ``scan_clk`` at the pin
+  registers (533.3 ps at SS in run r12), so a late ``scan_clk`` at the pin
   moves every shift port budget with it.
-* The ``scan_en`` tree misses the 320 ps slew limit at SS in run r11, which
-  fails the top's electrical check. The tree has 21 pins over the limit in
-  both modes, at 400.8 ps at worst, and passes at TT and FF.
+* The ``scan_en`` tree meets the specification's 320 ps slew limit at every
+  corner and in both modes in run r12, and the top's electrical check passed.
+  Its worst pin is at SS, 245.2 ps at
+  ``u_hyp_accum_2.g_lane[0].staged_energies[83]$_DFF_P_/SE``, and no pin of
+  the top is over the limit.
 
 SRAM views
 ----------
@@ -505,9 +509,9 @@ of 5%, and their power is what their Liberty views and the sign-off
 configuration state. Everything that rests on those views is an estimate:
 
 * the slack of every path into and out of an SRAM, at every corner,
-* 135.2 mW of the 198.4 mW of the workload (run r11),
-* the IR drop at the top, whose worst points are at capture SRAMs (1.333% on
-  VDD and 1.203% on VSS in run r11).
+* 135.2 mW of the 198.4 mW of the workload (run r12),
+* the IR drop at the top, whose worst points are at capture SRAMs (1.336% on
+  VDD and 1.203% on VSS in run r12).
 
 The SRAMs have no layout of their own here. The merged GDS holds them as
 empty cells, and the block's LVS and DRC took them as their LEF pins. The
@@ -520,12 +524,14 @@ Hand-off views
 its eight lanes, the LEF of the top and of the lane, a Liberty view of each at
 SS, TT and FF, the SPEF of each level at each corner, both final netlists, the
 constraints of both modes at SS and FF, the clock report at SS and FF, the
+corrected sequential libraries (see Clock gates in shift mode below), the
 timing comparison below and a SHA-256 list. Each Liberty view is written in a
 session of its own, from the constraints without their driving cells, so the
 fast view keeps its own clock-to-output delays. The lane's views are those of
 the partition placed eight times. The SPEF files come from sign-off's own
 extraction, which includes the via resistances. The router's extraction reads
-up to 6.4 ps apart from it in run r11, on the worst func setup path at FF.
+up to 9.8 ps apart from it in run r12, on the worst func setup path at SS
+(6.2 ps of slack against sign-off's 16.0 ps).
 
 The hand-off constraints stand alone. The project's constraints take their
 port references from the sign-off command's SDC helper, which finds the mean
@@ -538,20 +544,33 @@ same at SS and FF, so each corner has its own file
 
 Before the list of sums is written, each mode and corner is timed in a fresh
 session that runs in a copy of the hand-off and reads nothing but it and the
-cell and SRAM libraries. A file trace of each session shows that, and that
+kit's cell and SRAM libraries, its sequential cells from the hand-off's
+corrected copies. A file trace of each session shows that, and that
 the helper is never looked for. The top view, with the lanes by their
 Liberty views, must agree with sign-off within 2 ps in setup and hold. In run
-r11 it did not in shift. Its slack read 3.5 ps (setup) and 5.5 ps (hold) above
-sign-off's at SS and 2.7 ps (setup) above it at FF, so the comparison failed
-and no list of sums was written. A flat view with the lanes as netlists is
-printed beside the project's flat timing.
+r12 it did in both modes: at SS and FF, in func and in shift, its worst setup
+and hold slacks equal sign-off's to 0.0 ps (func setup 16.0 ps at SS, hold
+2.5 ps at FF), so the comparison passed and the list of sums was written. A
+flat view with the lanes as netlists is printed beside the project's flat
+timing.
 The constraints that each session read back must equal, line for line, those
-resolved with the helper.
+resolved with the helper, and in run r12 they did in all eight sessions.
 
-Note that OpenSTA passes no clock edge through an ICG cell whose enable or
-test enable is held at 1, so a stock timer leaves the registers behind the
-clock gates untimed in shift mode. Sign-off times them, and the chip's timer
-should do the same.
+Clock gates in shift mode. The kit's sequential Liberty splits the falling
+arc from ``CLK`` to ``GCLK`` of every ICG cell in two, one under the condition
+``(ENA) + (!ENA * SE)`` and one under ``(!ENA * !SE)``. With ``scan_en`` held
+at 1 by case analysis, as in shift mode, OpenSTA does not decide the first
+condition and propagates no clock through the gate, so the registers behind
+every clock gate go untimed in shift. The gate passes the clock whenever
+``ENA`` or ``SE`` is high, which is what the first condition says, so the
+hand-off carries copies of the nine sequential libraries (three threshold
+flavours at SS, TT and FF) with that one condition removed and nothing else
+changed, written by ``scripts/icg_liberty.py``. The layout, the project's
+timing scripts and the hand-off sessions read these copies; the sign-off
+command makes the same correction in its own copies. The chip's timer should
+read them, or make the same change, in place of the kit's sequential files.
+Without the corrected copies, the shift figures read up to 5.5 ps more slack
+than they are (run r11).
 
 The views are built from the committed sources and are not kept in the
 repository.
