@@ -114,7 +114,13 @@ Register map
 ------------
 
 All registers are 32 bits wide at byte addresses. Reads of unlisted
-addresses return 0 with OKAY, and writes to them have no effect. RO fields
+addresses return 0 with OKAY, and writes to them have no effect.
+
+The register map has two revisions, which ``ID`` tells apart. Revision 1 is
+the map of release 1.1. Revision 2 (release 1.2) adds ``ERROR_SUMMARY`` and
+changes the value of ``ID``, and every other register is the same in both.
+The rows that revision 2 adds or changes are marked "rev 2" below. In
+revision 1, 0x0018 is an unlisted address and reads 0. RO fields
 ignore writes. Fields marked W1C clear where a 1 is written. Command
 registers (CMD) read as 0. Write strobes select the bytes written in RW
 registers, and a command or W1C bit acts only where its byte strobe is set.
@@ -135,7 +141,7 @@ Global registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x424D5301
+     - 0x424D5301 in revision 1, 0x424D5302 in revision 2 (rev 2)
    * - 0x0004
      - ``CAPABILITY``
      - RO
@@ -161,6 +167,39 @@ Global registers
      - [7:0] sweep done per lane, [8] estimate done, [9] measurement done,
        [10] peak scan done, [11] error (any refused command, overrun,
        abort, order error or saturation)
+   * - 0x0018
+     - ``ERROR_SUMMARY``
+     - RO
+     - (rev 2) [7:0] lane L has an error bit set in ``LANE_STATUS``,
+       [11:8] carrier C has one in ``CARRIER_STATUS``, [12] estimation has
+       one in ``EST_STATUS``, [13] measurement has one in ``MEAS_STATUS``
+
+The error bits that ``ERROR_SUMMARY`` gathers are those whose setting
+raises ``IRQ_STATUS`` [11]:
+
+=================  ===============================================
+register           error bits
+=================  ===============================================
+``LANE_STATUS``    [6] lane saturation, [7] lane command error,
+                   [11] overrun, [12] order error, [13] capture
+                   aborted, [14] command refused
+``CARRIER_STATUS`` [2] metric saturation, [3] command refused
+``EST_STATUS``     [2] refused
+``MEAS_STATUS``    [2] refused
+=================  ===============================================
+
+Each bit of ``ERROR_SUMMARY`` is the OR of its unit's error bits as a read
+of that unit's status register would return them at the same time. It is
+set while any of them is set and clears when the last of them clears, by
+the unit's own clear, its next arm or accepted start, or a reset. It holds
+no state of its own, and a read of it changes nothing. The buffer overflow
+bits (``CARRIER_STATUS`` [4], ``EST_STATUS`` [3]) raise no interrupt and do
+not count. Like ``STATUS``, ``ERROR_SUMMARY`` answers OKAY while
+``rst_core_n`` is asserted. A reset clears or keeps each error bit as the
+reset table and the capture rules say (a reset of one domain alone keeps the
+overrun, order error and abort bits, and sets the abort bit of a capture in
+progress), and ``ERROR_SUMMARY`` follows the bits from the first read after
+the reset.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -298,6 +337,32 @@ Estimation and measurement registers
      - RO
      - [0] busy, [1] done (sticky until the next start), [2] refused
        (sticky until the next accepted start)
+
+Interrupts
+----------
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit of
+``IRQ_ENABLE`` is set. A bit of ``IRQ_STATUS`` is set by its event and stays
+set until it is written with 1. Bit 11 is set when any error bit of the
+table above goes from 0 to 1. It says only that an error arose somewhere,
+and clearing it leaves the error bits as they are.
+
+In revision 2, an interrupt handler finds the unit that raised bit 11 in
+three reads:
+
+1. Read ``IRQ_STATUS``, and write the bits seen back to it to clear them.
+2. If bit 11 was set, read ``ERROR_SUMMARY``.
+3. For each bit set there, read that unit's status register
+   (``LANE_STATUS``, ``CARRIER_STATUS``, ``EST_STATUS`` or
+   ``MEAS_STATUS``), act on it, and clear its error bits with
+   ``LANE_CLEAR`` or ``CARRIER_CMD`` [2], or by the unit's next arm or
+   accepted start.
+
+The bit of ``ERROR_SUMMARY`` falls once the unit's error bits are clear, so
+a second read of it shows any unit that is still in error. An error that
+arises after step 1 sets bit 11 again. In revision 1, the handler reads the
+eight ``LANE_STATUS``, the four ``CARRIER_STATUS``, ``EST_STATUS`` and
+``MEAS_STATUS`` in place of step 2.
 
 Commands and their conditions
 -----------------------------
