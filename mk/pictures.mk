@@ -7,7 +7,8 @@ PICTURE_COLOURS := 64
 
 # $(1) picture, $(2) level, $(3) view, $(4) width in pixels, $(5) largest size in bytes
 # A routed layout compresses poorly, so each picture is cut to a palette of
-# 64 colours, and one over its size fails.
+# 64 colours, and one over its size fails. The picture carries no date or
+# time, so that a run that draws the same layout leaves the file unchanged.
 define picture
 doc/images/$(1).png: $(BUILD)/$(2)/final/$(2).def flow/picture_views.tcl mk/pictures.mk
 	@mkdir -p $(PICTURE_DIR)
@@ -16,7 +17,8 @@ doc/images/$(1).png: $(BUILD)/$(2)/final/$(2).def flow/picture_views.tcl mk/pict
 	FLOW_MACRO_VIEWS="$(VIEWS_$(2))" FLOW_PICTURE=$(3) FLOW_IMAGE=$(PICTURE_DIR)/$(1).png FLOW_IMAGE_WIDTH=$(4) \
 	  openroad -no_init -exit flow/picture_views.tcl > $(PICTURE_DIR)/$(1).log 2>&1 \
 	  || { tail -5 $(PICTURE_DIR)/$(1).log; false; }
-	$(PICTURE_TOOL) $(PICTURE_DIR)/$(1).png -colors $(PICTURE_COLOURS) PNG8:$(PICTURE_DIR)/$(1).small.png
+	$(PICTURE_TOOL) $(PICTURE_DIR)/$(1).png -strip -define png:exclude-chunks=date,time -colors $(PICTURE_COLOURS) \
+	  PNG8:$(PICTURE_DIR)/$(1).small.png
 	@size=$$$$(wc -c < $(PICTURE_DIR)/$(1).small.png); \
 	  if [ $$$$size -gt $(5) ]; then echo "$(1).png: $$$$size bytes, over $(5)"; exit 1; fi
 	cp $(PICTURE_DIR)/$(1).small.png $$@
