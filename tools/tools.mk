@@ -72,3 +72,28 @@ define check_equivalence
 	grep -q '"verdict":"EQUIVALENT"' $(3)/eqcheck.json && ! grep -q '"open":[1-9]' $(3)/eqcheck.json
 	tail -3 $(3)/eqcheck.log
 endef
+
+# CHANGED REGISTERS OF AN ECO
+# The released and the changed synthesized netlists are compared register by
+# register. Only a verdict of not equivalent, with every difference listed and
+# each a register's data input, gives the list.
+# $(call changed_points,level,released netlist,changed netlist,folder,clocks,macro libs)
+define changed_points
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(2) $(4)/in/released.v
+	cp $(3) $(4)/in/changed.v
+	cp $(dir $(2))$(1)_ref.v.boxes $(4)/in/boxes.v
+	sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(5)|g" -e 's|@THREADS@|$(THREADS)|g' \
+	  -e "s|@LIBS@|$(foreach lib,$(SS_LIBS) $(6),'$(lib)',)|; s|,\]|]|" tools/eco_points_job.yaml > $(4)/job.yaml
+	cd $$(realpath $(4)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; test $$? -eq 1; } \
+	  || { tail -20 $(4)/eqcheck.log; echo "the netlists must differ, with a verdict"; false; }
+	python3 -c 'import json, sys; \
+	  report = json.load(open(sys.argv[1])); comparison = report["comparison"]; \
+	  points = [item["candidate"] for item in comparison["differences"]]; \
+	  assert report["verdict"] == "NOT-EQUIVALENT", report["verdict"]; \
+	  assert not comparison["differences_truncated"], "the list of differences is cut short"; \
+	  assert points and len(points) == comparison["differences_found"], "differences not all listed"; \
+	  open(sys.argv[2], "w").write("".join(point + "\n" for point in points))' $(4)/eqcheck.json $(4)/points.txt
+	grep -E 'Verdict|differ, with' $(4)/eqcheck.log | cut -c1-200
+endef
+
