@@ -341,6 +341,7 @@ signoff:
 	scripts/signoff.sh
 
 include mk/pictures.mk
+include mk/eco.mk
 
 # OWN TIMING CHECKS
 # Included last, since it reads the final stage's input.

@@ -192,6 +192,20 @@ set eco_setup_margin 5
 set eco_setup_moves {size vt_swap}
 set eco_shift_sdc constraints/bms_top.shift.sdc
 
+# FUNCTIONAL ECO
+# New cells and nets of a logic patch take this prefix. A new cell may move
+# this far (um) from the mean of the cells that it connects to.
+set eco_prefix eco_
+set eco_max_displacement 20
+set eco_place_passes 30
+set eco_load_weight 2
+set eco_register_weight 8
+set eco_isolation_buffer BUFx2_ASAP7_75t_R
+
+# Repair on estimated wires aims past the routed margin, since the new logic
+# is routed around released wires.
+set eco_placed_setup_margin 30
+
 # FILL
 set filler_cells {}
 foreach flavour {R L SL} {

@@ -2,6 +2,11 @@
 # Each mode's constraints with every port reference resolved to a register pin, so that they read
 # without the sign-off helper. The register nearest the mean arrival differs between SS and FF,
 # so each corner has a file of its own.
+# The hand-off is that of release 1.2: the top as the revision 2 ECO left it, with the lane of
+# release 1.1, timed by the ECO's sign-off and its own flat timing.
+HANDOFF_TOP_DIR ?= $(BUILD)/eco/bms_top/eco
+HANDOFF_SIGNOFF_NAME ?= bms_top_eco
+HANDOFF_TIMING_DIR ?= $(BUILD)/timing_eco
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
@@ -13,18 +18,21 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 HANDOFF_EXTRACTION := $(BUILD)/signoff
 HANDOFF_SPEFS := $(foreach level,bms_top bms_lane,$(foreach corner,$(LANE_CORNERS),$(HANDOFF_WORK)/spef/$(level)_$(corner).spef))
 
+SIGNOFF_NAME_bms_top := $(HANDOFF_SIGNOFF_NAME)
+SIGNOFF_NAME_bms_lane := bms_lane
+
 define handoff_spef
-$(HANDOFF_WORK)/spef/$(1)_$(2).spef: $(HANDOFF_EXTRACTION)/$(1)/parasitics/$(2).spef
+$(HANDOFF_WORK)/spef/$(1)_$(2).spef: $(HANDOFF_EXTRACTION)/$(SIGNOFF_NAME_$(1))/parasitics/$(2).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 $(foreach level,bms_top bms_lane,$(foreach corner,$(LANE_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
 define handoff_sdc
-$(HANDOFF_WORK)/sdc/bms_top.$(1).$(2).sdc: scripts/handoff_sdc.tcl constraints/bms_top.$(1).sdc $(BUILD)/bms_top/final/bms_top.v \
+$(HANDOFF_WORK)/sdc/bms_top.$(1).$(2).sdc: scripts/handoff_sdc.tcl constraints/bms_top.$(1).sdc $(HANDOFF_TOP_DIR)/bms_top.v \
   $(HANDOFF_WORK)/spef/bms_top_$(2).spef $(BUILD)/bms_lane/final/bms_lane.lef $(BUILD)/bms_lane/final/bms_lane_$(2).lib $(ICG_LIBS)
 	@mkdir -p $$(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TOP_DIR=$(BUILD)/bms_top/final \
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) \
 	HANDOFF_SPEF=$(HANDOFF_WORK)/spef/bms_top_$(2).spef \
 	HANDOFF_LANE_DIR=$(BUILD)/bms_lane/final HANDOFF_SDC=$$@ \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $$(@D)/sdc_$(1)_$(2).log 2>&1 \
@@ -34,13 +42,12 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # COLLECTION
-# The clock reports come from the flat timing, whose folder is set here as well, since its rules
-# are included after this file.
-TIMING_DIR ?= $(BUILD)/timing
-HANDOFF_FILES := $(BUILD)/bms_top/final/bms_top.gds $(TOP_VIEWS) $(LANE_ALL_VIEWS) \
-  $(BUILD)/bms_top/final/bms_top.v $(BUILD)/bms_lane/final/bms_lane.v \
+# The clock reports come from the top's flat timing.
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_DIR)/bms_top.lef $(foreach corner,$(LANE_CORNERS),$(HANDOFF_TOP_DIR)/bms_top_$(corner).lib)
+HANDOFF_FILES := $(HANDOFF_TOP_DIR)/bms_top.gds $(HANDOFF_TOP_VIEWS) $(LANE_ALL_VIEWS) \
+  $(HANDOFF_TOP_DIR)/bms_top.v $(BUILD)/bms_lane/final/bms_lane.v \
   $(HANDOFF_SPEFS) \
-  $(HANDOFF_SDCS) $(foreach corner,$(HANDOFF_CORNERS),$(TIMING_DIR)/clock_$(corner).rpt) $(ICG_LIBS)
+  $(HANDOFF_SDCS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING_DIR)/clock_$(corner).rpt) $(ICG_LIBS)
 
 $(HANDOFF_WORK)/collected: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_DIR)
@@ -86,19 +93,19 @@ $(foreach view,$(HANDOFF_VIEWS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner
 # the router's extraction, and is not held to it. The constraints each session read are held to
 # those resolved with the helper line for line, which also shows a change off the worst paths.
 HANDOFF_TOLERANCE := 2.0
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/bms_top/report.json
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(HANDOFF_SIGNOFF_NAME)/report.json
 HANDOFF_COMPARISON := $(HANDOFF_DIR)/timing_comparison.txt
 HANDOFF_SUMMARIES := $(foreach view,$(HANDOFF_VIEWS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_COPY)/reports/summary_$(view)_$(mode)_$(corner).rpt)))
-HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_DIR)/summary_$(mode)_$(corner).rpt))
+HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING_DIR)/summary_$(mode)_$(corner).rpt))
 
 # The sign-off report must name the present layout and constraints among its inputs.
-HANDOFF_SIGNOFF_INPUTS := $(BUILD)/bms_top/final/bms_top.def $(LANE_ALL_VIEWS) constraints/bms_top.func.sdc \
+HANDOFF_SIGNOFF_INPUTS := $(HANDOFF_TOP_DIR)/bms_top.def $(LANE_ALL_VIEWS) constraints/bms_top.func.sdc \
   constraints/bms_top.shift.sdc
 
 $(HANDOFF_COMPARISON): $(HANDOFF_SUMMARIES) $(HANDOFF_FLAT) $(wildcard $(HANDOFF_SIGNOFF_REPORT)) scripts/handoff_check.py
 	$(PYTHON_EXE) scripts/handoff_check.py compare --signoff $(HANDOFF_SIGNOFF_REPORT) --inputs $(HANDOFF_SIGNOFF_INPUTS) \
-	  --flat-dir $(TIMING_DIR) --check-dir $(HANDOFF_COPY)/reports --sdc-dir $(HANDOFF_WORK)/sdc \
+	  --flat-dir $(HANDOFF_TIMING_DIR) --check-dir $(HANDOFF_COPY)/reports --sdc-dir $(HANDOFF_WORK)/sdc \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) --output $@.next > /dev/null
 	mv $@.next $@
 
@@ -111,8 +118,11 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_COMPARISON)
 
 # CLOCK REPORT FOR A RUN RECORD
 # Both corners in one text file, e.g. make clock-report-text CLOCK_REPORT_TEXT=runs/clock_report.txt RUN_NAME=r10
-CLOCK_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(TIMING_DIR)/clock_$(corner).rpt)
-LAYOUT_DEFS := $(BUILD)/bms_top/final/bms_top.def $(BUILD)/bms_lane/final/bms_lane.def
+# The release's own reports come with CLOCK_TIMING_DIR=build/timing and CLOCK_TOP_DIR=build/bms_top/final.
+CLOCK_TIMING_DIR ?= $(HANDOFF_TIMING_DIR)
+CLOCK_TOP_DIR ?= $(HANDOFF_TOP_DIR)
+CLOCK_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_TIMING_DIR)/clock_$(corner).rpt)
+LAYOUT_DEFS = $(CLOCK_TOP_DIR)/bms_top.def $(BUILD)/bms_lane/final/bms_lane.def
 
 .PHONY: clock-report-text
 clock-report-text: $(CLOCK_REPORTS)

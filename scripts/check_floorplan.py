@@ -161,6 +161,8 @@ def check_outline(check, design, settings, geometry, sizes, classes):
     cell_area = 0.0
     for component in design["components"].values():
         master = component["master"]
+        if master.startswith("FILLER"):
+            continue
         if master in sizes and not classes.get(master, "").startswith("BLOCK"):
             width, height = sizes[master]
             cell_area += width * height

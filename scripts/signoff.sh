@@ -1,6 +1,7 @@
 #!/bin/bash
-# Builds both levels to GDS and their hand-off, runs the sign-off command on each level in turn and
-# then the project's own checks, and fails at the end if any part failed.
+# Builds both levels to GDS, the revision 2 ECO on the top and the hand-off, runs the sign-off
+# command on each level and on the ECO's top in turn and then the project's own checks, and fails
+# at the end if any part failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
@@ -28,26 +29,38 @@ step() {
 }
 
 # LAYOUT
+# Release 1.1 of both levels, then the revision 2 ECO on its routed top.
 step layout make lane-final top-final
+step release_unchanged sha256sum -c runs/release_1.1.sha256
+step eco make eco
 
 # SIGN-OFF COMMAND, ONE LEVEL AT A TIME
 step signoff_lane signoff run signoff/bms_lane.toml -j "$jobs" $record
 step signoff_top signoff run signoff/bms_top.toml -j "$jobs" $record
+step signoff_top_eco signoff run signoff/bms_top_eco.toml -j "$jobs" $record
 
 # OWN TIMING
 step clock_report make -k clock-report
 step flat_timing make -k -j2 flat-timing
+step eco_clock_report make -k eco-clock-report
+step eco_flat_timing make -k -j2 eco-flat-timing
 
 # HAND-OFF
-# Its constraints are timed afresh and compared with the top's sign-off and the flat timing.
+# Release 1.2, from the ECO's top. Its constraints are timed afresh and compared with that top's
+# sign-off and flat timing.
 step handoff make -j3 handoff
 
 # OWN CHECKS
 step top_equivalence make top-equivalence
+step eco_equivalence make eco-equivalence
 step targets make targets
+step eco_targets make eco-targets
 step floorplan make lane-place top-place
+step eco_floorplan make eco-floorplan
 step scan_shift make -f tools/checks.mk check-scan-shift \
   SCAN_LANE_NETLIST=build/bms_lane/final/bms_lane.v SCAN_TOP_NETLIST=build/bms_top/final/bms_top.v
+step eco_scan_shift make -f tools/checks.mk check-scan-shift-chip CHECK_DIR=build/eco/checks \
+  SCAN_LANE_NETLIST=build/bms_lane/final/bms_lane.v SCAN_TOP_NETLIST=build/eco/bms_top/eco/bms_top.v
 step cell_account make cell-account
 step pictures make pictures
 

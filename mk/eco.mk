@@ -1,0 +1,144 @@
+# ECO: REVISION 2 ON THE RELEASED TOP
+# The release's sources stay as they are. The change is a patch that is applied
+# to a copy of them, and its logic is brought into the routed top of the
+# release, whose database is the start of every ECO stage.
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/rev2.patch
+ECO_COPIED := rtl tb model tests designs
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_ALL))
+ECO_START := $(BUILD)/bms_top/final/bms_top.odb
+
+# PATCHED SOURCES
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call content_stamp,$(ECO_PATCH) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f ! -path "*/__pycache__/*" ! -path "*/.pytest_cache/*")))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/source && mkdir -p $(ECO_SRC)/source
+	tar -cf - --exclude=__pycache__ --exclude=.pytest_cache $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)/source
+	patch -d $(ECO_SRC)/source -p1 --batch --no-backup-if-mismatch < $(ECO_PATCH)
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	mv $(addprefix $(ECO_SRC)/source/,$(ECO_COPIED)) $(ECO_SRC)/
+	$(PYTHON_EXE) scripts/eco_design.py --source-dir $(ECO_SRC) --design $(ECO_SRC)/designs/bms_top.json \
+	  -o $(ECO_BUILD)/bms_top_eco.json
+	touch $@
+
+# SYNTHESIS
+# The release's synthesis settings, on the patched RTL.
+$(ECO_BUILD)/bms_top/synth/inputs.sha: $(ECO_SRC)/applied FORCE
+	$(call content_stamp,$(ECO_RTL) $(SDC_bms_top) tools/synth.tcl $(MACRO_LIBS),$(call SYNTH_SETTINGS,bms_top))
+
+$(ECO_BUILD)/bms_top/synth/bms_top.v: private BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/bms_top/synth/bms_top.v: $(ECO_BUILD)/bms_top/synth/inputs.sha
+	$(call synthesize,bms_top,$(ECO_RTL),$(SDC_bms_top),bms_lane,$(MACRO_LIBS),$(MACRO_LEFS))
+	$(call write_reference,bms_top,$(ECO_RTL),bms_lane,scan_out,$(MACRO_LIBS))
+
+# CHANGED REGISTERS
+$(ECO_BUILD)/bms_top/points/points.txt: $(ECO_BUILD)/bms_top/synth/bms_top.v $(BUILD)/bms_top/synth/bms_top.v tools/eco_points_job.yaml
+	$(call changed_points,bms_top,$(BUILD)/bms_top/synth/bms_top.v,$(ECO_BUILD)/bms_top/synth/bms_top.v,$(@D),$(TOP_CLOCKS),$(MACRO_LIBS))
+
+# LOGIC PATCH
+# The new fan-in of the changed registers, as cells and nets to add to the
+# routed database.
+ECO_LEFS := $(CELL_LEFS) $(filter %.lef,$(VIEWS_bms_top))
+ECO_PATCH_DIR := $(ECO_BUILD)/bms_top/patch
+
+$(ECO_PATCH_DIR)/patch.txt: $(ECO_BUILD)/bms_top/points/points.txt $(ECO_START) scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_netlist.py $(addprefix --lef ,$(ECO_LEFS)) --released $(BUILD)/bms_top/synth/bms_top.v \
+	  --changed $(ECO_BUILD)/bms_top/synth/bms_top.v --points $< --routed $(BUILD)/bms_top/final/bms_top.v \
+	  --patch $@.next --report $(@D)/patch.rpt
+	mv $@.next $@
+	cat $(@D)/patch.rpt
+
+.PHONY: eco-src eco-synth eco-patch
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO_BUILD)/bms_top/synth/bms_top.v
+eco-patch: $(ECO_PATCH_DIR)/patch.txt
+
+# LAYOUT
+# The patch is applied to the routed top of the release: new cells in free
+# sites, dead gates removed, the touched nets routed again, and fill.
+ECO_STAGE := $(ECO_BUILD)/bms_top/eco
+ECO_SCRIPTS := flow/eco_logic.tcl flow/report_corners.tcl
+
+$(ECO_STAGE)/inputs.sha: $(ECO_PATCH_DIR)/patch.txt $(ECO_START) $(VIEWS_bms_top) $(ICG_LIBS) FORCE
+	$(call content_stamp,$(ECO_PATCH_DIR)/patch.txt $(ECO_START) $(VIEWS_bms_top) $(ICG_LIBS) $(SDC_bms_top) \
+	  flow/open.tcl $(FLOW_TOOL_SETTINGS) $(ECO_SCRIPTS),$(LAYOUT_SETTINGS) $(TREE_ENV),flow/bms_top.cfg.tcl,ROUTING|TAPS|DETAILED ROUTE|ECO|FUNCTIONAL ECO|FILL)
+
+$(ECO_STAGE)/bms_top.odb: $(ECO_STAGE)/inputs.sha
+	FLOW_LEVEL=bms_top FLOW_STAGE_DIR=$(ECO_STAGE) FLOW_INPUT=$(ECO_START) FLOW_SDC=$(SDC_bms_top) \
+	FLOW_ECO_PATCH=$(ECO_PATCH_DIR)/patch.txt $(TREE_ENV) FLOW_MACRO_VIEWS="$(VIEWS_bms_top)" \
+	  $(call layout,flow/eco_logic.tcl,$(ECO_STAGE)/eco.log)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_STAGE)/bms_top.odb
+	cat $(ECO_STAGE)/eco.rpt $(ECO_STAGE)/summary_corners.rpt
+
+# GDS AND VIEWS
+$(ECO_STAGE)/bms_top.gds: $(ECO_STAGE)/bms_top.odb scripts/merge_gds.py $(GDS_bms_top)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_STAGE)/bms_top.def --top bms_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(filter %.lef,$(VIEWS_bms_top))) \
+	  $(addprefix --gds ,$(CELL_GDS) $(GDS_bms_top)) $(addprefix --allow-empty ,$(EMPTY_bms_top)) -o $@.next \
+	  > $(ECO_STAGE)/gds.log 2>&1 || { tail -5 $(ECO_STAGE)/gds.log; false; }
+	mv $@.next $@
+
+$(ECO_STAGE)/bms_top.views.sdc: $(ECO_STAGE)/bms_top.odb
+	grep -v set_driving_cell $(SDC_bms_top) > $@
+
+define eco_view
+$(ECO_STAGE)/bms_top_$(1).lib: $(ECO_STAGE)/bms_top.views.sdc $(LANE_ALL_VIEWS) flow/abstract.tcl
+	FLOW_LEVEL=bms_top FLOW_STAGE_DIR=$(ECO_STAGE) FLOW_INPUT=$(ECO_STAGE)/bms_top.odb \
+	FLOW_SDC=$(ECO_STAGE)/bms_top.views.sdc FLOW_CORNERS=$(1) FLOW_CLOCK_TREE=1 FLOW_MACRO_VIEWS="$(VIEWS_bms_top)" \
+	  $$(call layout,flow/abstract.tcl,$(ECO_STAGE)/abstract_$(1).log)
+endef
+$(foreach corner,$(LANE_CORNERS),$(eval $(call eco_view,$(corner))))
+
+ECO_VIEWS := $(foreach corner,$(LANE_CORNERS),$(ECO_STAGE)/bms_top_$(corner).lib)
+$(ECO_STAGE)/bms_top.lef: $(ECO_VIEWS)
+$(foreach corner,$(LANE_CORNERS),$(ECO_STAGE)/bms_top_$(corner).spef): $(ECO_STAGE)/bms_top.lef
+
+# EQUIVALENCE
+# The ECO's netlist against the patched RTL, every point decided.
+ECO_EQUIVALENCE_DIR := $(ECO_BUILD)/bms_top/equivalence
+$(ECO_EQUIVALENCE_DIR)/inputs.sha: $(ECO_STAGE)/bms_top.odb $(ECO_BUILD)/bms_top/synth/bms_top.v FORCE
+	$(call content_stamp,$(ECO_STAGE)/bms_top.v $(ECO_BUILD)/bms_top/synth/bms_top_ref.v tools/equivalence_job.yaml,$(EQUIV_VERSION))
+
+$(ECO_EQUIVALENCE_DIR)/passed: private BUILD := $(ECO_BUILD)
+$(ECO_EQUIVALENCE_DIR)/passed: $(ECO_EQUIVALENCE_DIR)/inputs.sha
+	$(call check_equivalence,bms_top,$(ECO_STAGE)/bms_top.v,$(ECO_EQUIVALENCE_DIR)/run,$(TOP_CLOCKS),scan_out,$(MACRO_LIBS))
+	touch $@
+
+.PHONY: eco eco-equivalence eco-views
+eco: $(ECO_STAGE)/bms_top.gds eco-views
+	cat $(ECO_STAGE)/eco.rpt $(ECO_STAGE)/summary_corners.rpt
+eco-views: $(ECO_STAGE)/bms_top.lef
+eco-equivalence: $(ECO_EQUIVALENCE_DIR)/passed
+
+# OWN CHECKS OF THE ECO TOP
+# The floorplan and the targets are checked on the ECO's final layout, fill aside.
+$(ECO_BUILD)/checks/floorplan_check.txt: $(ECO_STAGE)/bms_top.odb scripts/check_floorplan.py flow/bms_top.cfg.tcl
+	@mkdir -p $(@D)
+	python3 scripts/check_floorplan.py --def $(ECO_STAGE)/bms_top.def --settings flow/bms_top.cfg.tcl \
+	  --platform $(PLATFORM_DIR) $(VIEWS_bms_top) > $@.next || { cat $@.next; false; }
+	mv $@.next $@
+
+.PHONY: eco-floorplan eco-targets
+eco-floorplan: $(ECO_BUILD)/checks/floorplan_check.txt
+	cat $<
+
+eco-targets: lane-final $(ECO_STAGE)/bms_top.odb $(BUILD)/bms_lane/place/bms_lane.odb
+	@mkdir -p $(ECO_BUILD)/checks
+	@python3 scripts/check_targets.py --platform $(PLATFORM_DIR) --lane-placed $(BUILD)/bms_lane/place/bms_lane.def \
+	  --lane $(BUILD)/bms_lane/final/bms_lane.def --top $(ECO_STAGE)/bms_top.def \
+	  $(addprefix --lef ,$(filter %.lef,$(VIEWS_bms_top))) > $(ECO_BUILD)/checks/targets.txt; \
+	  status=$$?; cat $(ECO_BUILD)/checks/targets.txt; exit $$status
+
+# FROZEN LAYOUT
+# The released cells that the ECO removed or resized, as exceptions of its sign-off. The file is
+# committed, and sign-off fails on any change that it does not list and on a name that it lists
+# and the layout does not change.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_STAGE)/bms_top.odb scripts/eco_frozen.py
+	$(PYTHON_EXE) scripts/eco_frozen.py --removed $(ECO_STAGE)/removed.txt --resized $(ECO_STAGE)/resized.txt \
+	  -o signoff/bms_top_eco.frozen.toml
