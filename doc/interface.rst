@@ -194,12 +194,16 @@ set while any of them is set and clears when the last of them clears, by
 the unit's own clear, its next arm or accepted start, or a reset. It holds
 no state of its own, and a read of it changes nothing. The buffer overflow
 bits (``CARRIER_STATUS`` [4], ``EST_STATUS`` [3]) raise no interrupt and do
-not count. Like ``STATUS``, ``ERROR_SUMMARY`` answers OKAY while
-``rst_core_n`` is asserted. A reset clears or keeps each error bit as the
-reset table and the capture rules say (a reset of one domain alone keeps the
-overrun, order error and abort bits, and sets the abort bit of a capture in
-progress), and ``ERROR_SUMMARY`` follows the bits from the first read after
-the reset.
+not count.
+
+A reset clears or keeps each error bit as the reset table and the capture
+rules say. A reset of one domain alone keeps the overrun, order error and
+abort bits of every lane, and sets the abort bit of a capture in progress.
+Every other error bit is cleared by a core reset. Like ``STATUS``,
+``ERROR_SUMMARY`` answers OKAY while ``rst_core_n`` is asserted, when the
+lane, carrier, estimation and measurement registers answer SLVERR. It then
+shows the lanes whose kept overrun, order error or abort bit is set. From
+the first read after a reset ends, it follows the error bits as above.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -360,7 +364,12 @@ three reads:
 
 The bit of ``ERROR_SUMMARY`` falls once the unit's error bits are clear, so
 a second read of it shows any unit that is still in error. An error that
-arises after step 1 sets bit 11 again. In revision 1, the handler reads the
+arises after step 1 sets bit 11 again.
+
+A reset of one domain can leave error bits set without a rise of bit 11: an
+abort that the reset itself sets, or a kept bit from before it, may fall in
+the cycles in which ``IRQ_STATUS`` is held clear. After any reset, software
+reads ``ERROR_SUMMARY`` once, whatever ``IRQ_STATUS`` shows. In revision 1, the handler reads the
 eight ``LANE_STATUS``, the four ``CARRIER_STATUS``, ``EST_STATUS`` and
 ``MEAS_STATUS`` in place of step 2.
 

@@ -323,7 +323,11 @@ proc hold_released {held} {
   }
   foreach net [$::block getNets] {
     set name [$net getName]
-    if {![info exists ::pins_before($name)]} {
+    if {!$held} {
+      $net setDoNotTouch 0
+      continue
+    }
+    if {![info exists ::pins_before($name)] || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set reaches_new 0
@@ -430,6 +434,11 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # FILL
 filler_placement $filler_cells
 global_connect
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+    error "supply net [$net getName] is held, so global_connect skipped it"
+  }
+}
 check_placement -verbose
 
 # RESULTS
