@@ -195,3 +195,107 @@ Second review of the plan
        refused while it is held, so no capture can overwrite it.
      - ``capture_errors`` (arm refused while held) and ``estimates``
        (estimate after a sweep of the held symbol).
+
+Review of revision 2
+--------------------
+
+Revision 2 of the register map (``ERROR_SUMMARY`` and the new ``ID``) is
+made as a functional ECO on the routed top of release 1.1. Before its
+sign-off, the change was read by one reviewer who had no part in it, from
+the interface, the RTL and bench patch, and the ECO's scripts and sign-off
+configuration. The table keeps the cases found and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A patch of the RTL and model alone leaves the released bench in the
+       ECO's copy, so every run fails on the new ``ID`` and
+       ``error_summary`` never runs at sign-off.
+     - high
+     - The patch in ``eco/`` carries the RTL, model, bench and design
+       description, and ``make eco-src`` applies all of it.
+     - ``bench`` of the ECO's sign-off and of CI (``eco_function``), which
+       lists ``test=error_summary``.
+   * - E2
+     - Each changed data pin had a released driver with no other load. Once
+       the pin moves to the new logic, the dead gates are removed, and a
+       ``[frozen]`` placement kept whole fails on them.
+     - high
+     - The ECO stage writes the removed and resized cells, and
+       ``make eco-frozen`` turns the lists into the exceptions of the
+       ECO's configuration, with their reason.
+     - ``frozen`` of the ECO's sign-off (run r13).
+   * - E3
+     - A configuration that includes only the limits signs off the func
+       mode alone, without the lane views, scan, crossings or offsets of
+       the top.
+     - high
+     - Modes, ports, macros, scan, crossings and offsets moved to an
+       include that the release's and the ECO's configurations share.
+     - The ECO's sign-off times both modes (run r13).
+   * - E4
+     - Hold repair in func alone can pad a new path and leave a shift hold
+       miss on the same data pin.
+     - medium
+     - The ECO stage repairs hold with the shift scenes loaded, as the
+       release's own ECO stage does, under the same leakage limit.
+     - ``eco-flat-timing`` and the ECO's sign-off, shift hold at SS and FF
+       (run r13).
+   * - E5
+     - A buffer that shields a released net from the new loads changes
+       that net's pins, so its whole wire is routed again and its released
+       paths can move.
+     - medium
+     - The buffer stands at the net's driver, so the released paths see
+       one small load and a short stub. The released paths that still lost
+       slack take faster thresholds in place.
+     - Setup and hold of the ECO's sign-off against release 1.1, with the
+       rerouted nets and resized cells counted (run r13).
+   * - E6
+     - While ``rst_core_n`` is asserted, the unit status registers answer
+       SLVERR but ``ERROR_SUMMARY`` answers OKAY with the kept router
+       flags, which the first text did not say.
+     - medium
+     - The interface states the value during a core reset.
+     - ``error_summary``: reads during and in the first cycle after each
+       reset.
+   * - E7
+     - A reset of one domain can set or keep error bits while
+       ``IRQ_STATUS`` is held clear, so bit 11 never rises for them.
+     - medium
+     - The interface tells software to read ``ERROR_SUMMARY`` once after
+       any reset. The RTL is unchanged.
+     - ``error_summary``: the first read after each reset.
+   * - E8
+     - The router may move clock wires of a routed layout, so a clock
+       arrival can shift although the tree's cells stay.
+     - medium
+     - The ECO's clock report at SS and FF is compared with that of
+       release 1.1 in the run record.
+     - Clock report of run r13 against r12.
+   * - E9
+     - The lane command error (``LANE_STATUS`` [7]) has no bus command that
+       raises it, so its term of the summary is untested.
+     - low
+     - None in the RTL. The term is listed as untested.
+     - Listed in the README.
+   * - E10
+     - No run reads 0x001C, so a decode of ``ERROR_SUMMARY`` at a second
+       address would pass.
+     - low
+     - The bench reads the unlisted addresses around it.
+     - ``commands`` and ``error_summary``.
+   * - E11
+     - A folder override of the ECO's synthesis rule passed on to its
+       prerequisites, so a changed script rebuilt the patch with the wrong
+       inputs.
+     - low
+     - The override is private to its rule.
+     - ``make eco-equivalence`` after a change of the patch script.
