@@ -15,6 +15,55 @@ The routed top of run r12: eight lanes in two rows, the spine between them
 with the capture SRAMs, hypothesis buffers and estimate SRAMs, and the M8/M9
 mesh over the die.
 
+## Release 1.2
+
+Release 1.2 adds revision 2 of the register map, `ERROR_SUMMARY` at
+0x0018 and `ID` 0x424D5302 (`doc/interface.rst`), as a functional ECO on
+the routed top of release 1.1. The released RTL and scripts stay as they
+are and `make` still rebuilds release 1.1; the change is `eco/rev2.patch`,
+applied to a copy of the sources, and the ECO is a stage of its own on the
+released database (`mk/eco.mk`, `flow/eco_logic.tcl`): synthesis of the
+patched RTL with the release's settings, the 16 changed registers found by
+comparing the two netlists register by register, their new fan-in placed,
+repaired and routed in free sites with every released cell held, the 276
+gates left dead removed, fill, GDS and views. It has a sign-off
+configuration of its own, `signoff/bms_top_eco.toml`, with the locked
+limits of the top and a `[frozen]` table that keeps the release's pins,
+outline, placement and clock tree.
+
+The ECO ran as run r13 on the build of release 1.1 (`runs/r13_eco_revision2.rst`).
+Its top passes 28 checks of the sign-off command, frozen layout, equivalence,
+the RTL check, bench, gate simulation, mutants, slack in both modes at SS,
+TT and FF, clocks, electrical, DRC and LVS among them, and every project
+check on it passes, the hand-off's timing comparison too (0.0 ps from
+sign-off in both modes at SS and FF). **It is not signed off:**
+
+    SIGNOFF FAIL bms_top_eco (not signed off): 28 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults, record
+
+- `goals`: the ECO's own goals hold it to the thin margins of release 1.1,
+  and two moved by a few femtoseconds: hold at FF is 2.434 ps against
+  2.471 ps, and the clock slew at TT 59.123 ps against 59.121 ps, both on
+  the same pins as in release 1.1 and far from the new logic. The router
+  moved neighbouring wires while it routed the ECO's nets again, and the
+  ECO stage does not yet hold the released wires and clock nets as they
+  were routed.
+- `levels`: in r13's build the lane's GDS was written again after the lane's
+  own sign-off, so no lane run has judged that file, and the top's power
+  leaves the lanes out. A whole `make signoff` judges the lane first.
+
+Release 1.1 therefore stays the signed-off release. The three items stand
+in `signoff/pending` with their figures.
+
+Which release each view of the hand-off (`make handoff`) belongs to:
+
+| view | release |
+|---|---|
+| merged GDS | 1.2 (the ECO's top, with the lane of 1.1) |
+| top LEF and Liberty at SS, TT, FF; top netlist; top SPEF | 1.2 |
+| lane LEF, Liberty, netlist and SPEF | 1.1 (unchanged) |
+| SDC of both modes at SS and FF, clock reports | 1.2 (resolved on the ECO's top) |
+| corrected sequential libraries | 1.1 (unchanged) |
+
 ## Release 1.1
 
 Release 1.1 is commit ef6b8db, from one `make signoff` run from a clean
@@ -33,43 +82,47 @@ pictures. Release 1.0 (commit aca046e, run r11) came before it and was not
 signed off: the top failed the `electrical` and `clocks` checks there, for
 causes fixed in the flow since (`runs/r11_closing_run.rst`).
 
-The figures below come from r12 unless the last column names another.
+
 
 ## Targets and results
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | r12 |
-| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | r12 |
-| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | r12 |
-| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | r12, bench `workload` |
-| hypotheses per pass | 12 to 24, 16 planned | 12; the bench also passes `noise_sweep` at 24 | bench `workload`, `noise-sweep` |
-| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | r12, bench `workload` |
-| placed cells | about 210,000 | 283,042 (8 x 30,421 + 39,674, taps and fill apart): missed, corrected plan 284,000 | r12, `make targets` |
-| lane cells | about 24,000 | 28,114 synthesized, 30,421 placed; corrected plan 30,500 | r12 |
-| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | r12 |
-| SLVT share | 28% at most | lane 13.4%, top 10.1%, all cells 12.9% | r12, `make targets` |
-| lane utilization, aspect | 58%, 1.5:1 | 59.5% placed (60.7% routed), 105.408 x 71.280 um (1.48:1 on the grid) | r12, `make targets` |
-| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | r12, `make targets` |
-| die area at RTL freeze | lane 7,514 um2, top 132,751 um2 at most | 7,513.5 and 132,750.6 um2 | r12, sign-off goals |
-| clk_core insertion at SS | 600 ps | 450.4 ps | r12 |
-| divided clock insertion at SS | 715 ps | clk_div2 459.3 ps, clk_div4 435.3 ps | r12 |
-| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | r12 |
-| skew within a clock at SS | 100 ps | core 30.2, div2 49.1 (RE branch included), div4 15.3 ps | r12 |
-| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | r12 |
-| clk_div2 at the RE capture flops, SS | 360 to 420 ps | 374.7 to 379.5 ps | r12 |
-| clock slew at TT | 60 ps | top 59.1 ps, lane 32.2 ps | r12, sign-off `clocks` |
-| static IR drop | 2.5% top, 0.5% lane | top 1.34%, lane 0.23% | r12 |
-| power on the workload, TT | - | 198.4 mW (lanes 6.55 mW each) | r12, sign-off `power` |
-| routing | lane M1-M6, top M1-M7 | both routed with no violation | r12 |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks) | r12, `runs/signoff_bms_lane.txt`, `runs/signoff_bms_top.txt` |
+Release 1.1's figures come from run r12 and release 1.2's from run r13,
+whose lane is that of release 1.1.
+
+| target | specification | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | +17.3 ps at sign-off; +5.5 ps flat | r12, r13 |
+| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | +2.4 (2.434) ps at sign-off; +5.0 ps flat | r12, r13 |
+| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | +14.7 ps (SS), +2.4 ps (FF) at sign-off; flat +6.3 ps (SS), +4.4 ps (FF) | r12, r13 |
+| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | the same | bench `workload`, r12, r13 |
+| hypotheses per pass | 12 to 24, 16 planned | 12; the bench also passes `noise_sweep` at 24 | the same | bench `workload`, `noise-sweep` |
+| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | the same | bench `workload`, r12, r13 |
+| placed cells | about 210,000 | 283,042 (8 x 30,421 + 39,674, taps and fill apart): missed, corrected plan 284,000 | 283,811 (8 x 30,421 + 40,443): missed | `make targets`, `make eco-targets` |
+| lane cells | about 24,000 | 28,114 synthesized, 30,421 placed; corrected plan 30,500 | the same | r12 |
+| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | 31,028 synthesized, 40,443 placed | r12, r13 |
+| SLVT share | 28% at most | lane 13.4%, top 10.1%, all cells 12.9% | the same to 0.1% | `make targets`, `make eco-targets` |
+| lane utilization, aspect | 58%, 1.5:1 | 59.5% placed (60.7% routed), 105.408 x 71.280 um (1.48:1 on the grid) | the same | r12 |
+| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | the same (kept by the frozen layout) | r12, r13 |
+| die area at RTL freeze | lane 7,514 um2, top 132,751 um2 at most | 7,513.5 and 132,750.6 um2 | the same | sign-off goals |
+| clk_core insertion at SS | 600 ps | 450.4 ps | 450.6 ps | clock reports |
+| divided clock insertion at SS | 715 ps | clk_div2 459.3 ps, clk_div4 435.3 ps | 459.4 ps, 435.3 ps | clock reports |
+| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | 386.9 to 423.9 ps (T = 405.4 ps) | clock reports |
+| skew within a clock at SS | 100 ps | core 30.2, div2 49.1 (RE branch included), div4 15.3 ps | 30.2, 49.2, 15.4 ps | clock reports |
+| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | at most 36.6 ps (SS), 38.4 ps (FF) | clock reports |
+| clk_div2 at the RE capture flops, SS | 360 to 420 ps | 374.7 to 379.5 ps | 374.7 to 379.5 ps | clock reports |
+| clock slew at TT | 60 ps | top 59.1 ps, lane 32.2 ps | top 59.123 ps | sign-off `clocks` |
+| static IR drop | 2.5% top, 0.5% lane | top 1.34%, lane 0.23% | top 1.34% | sign-off `ir` |
+| power on the workload, TT | - | 198.4 mW (lanes 6.55 mW each) | 146.1 without the lanes, which the failed `levels` check leaves uncounted mW | sign-off `power` |
+| routing | lane M1-M6, top M1-M7 | both routed with no violation | top routed with no violation | sign-off `routing`, `drc` |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks) | top: SIGNOFF FAIL (28 checks pass; `levels` and `goals` fail) | `runs/signoff_bms_*.txt` |
 
 SRAM timing rests on typical-only views with a 10% derate, so figures that
 include SRAM paths are estimates.
 
 ## What is closed and what is open
 
-The figures of this section come from commit ef6b8db (run r12).
+The figures of this section come from run r12 (commit ef6b8db) for release
+1.1 and from run r13 for the revision 2 ECO.
 
 Closed:
 
@@ -104,7 +157,7 @@ Closed:
   corrected sequential libraries. The constraints are timed afresh without
   the sign-off command's helper, in a session whose file trace shows it
   reads nothing else, and give sign-off's slack exactly in both modes at SS
-  and FF (r12).
+  and FF (r12 for release 1.1; r13 for release 1.2, whose top is the ECO's).
 - The sequential libraries' clock gates: the kit's ICG cells carry a
   falling clock arc under a condition that a stock timer does not decide
   with `scan_en` held at 1, so the registers behind the gates went untimed
@@ -113,11 +166,39 @@ Closed:
   command does.
 - Both levels end in SIGNOFF PASS in one `make signoff` from a clean clone
   (run r12, release 1.1).
+- Revision 2 of the register map as a functional ECO on the routed top
+  (`eco/`, `mk/eco.mk`, `flow/eco_logic.tcl`, `signoff/bms_top_eco.toml`):
+  the patched bench passes its twelve runs, `error_summary` among them; the
+  ECO's netlist is equal to the patched RTL with every point decided; its
+  own checks pass (flat timing in both modes at SS and FF, clock report,
+  targets, floorplan, scan shift through the 36 chains, hand-off with its
+  timing comparison); the release's final DEFs keep their SHA-256.
+  The ECO's top passes 28 checks of the sign-off command in run r13 and
+  fails two (see Release 1.2 and Open).
+- The layout pictures carry no date or time, so a run that draws the same
+  layout leaves them unchanged.
 
 Open:
 
-- The placed-cell total, 283,042, misses the requirements' 210,000 by a
-  third. The eight lanes' synthesized logic alone is 224,912 cells (28,114
+- A whole `make signoff` from a clean clone with the three sign-offs in one
+  run has not been made: r13 ran the ECO's stages and its sign-off on the
+  build of r12, which such a run rebuilds byte for byte. Until it has,
+  release 1.2 rests on r13.
+- The new register's logic was tested with ten hand variants of it; two
+  pass the bench. The lane command error (`LANE_STATUS` [7]) has no bus
+  command that raises it, so its term of the summary is untested (design
+  review E9), and a summary that lags the status bits by one core cycle
+  shows only for an error that changes within that cycle of the read. The
+  sign-off command's mutant draws took no mutant on the new lines, and the
+  variants are not repeated by a committed script.
+- With `--seed 3`, the top's mutants check on the patched sources catches
+  25 of 30 drawn over all modules, under its bar of 26 (the default seed
+  catches 30 of 30 and 19 of 20). Its survivors lie outside the change: the
+  estimate store's count, a clock mux select, a capture memory's enable,
+  the top's copy of lane 4's estimating bit, the seed unit and lane 6's
+  estimate done. They have no better test yet.
+- The placed-cell total, 283,042 (283,811 with the ECO), misses the
+  requirements' 210,000 by a third. The eight lanes' synthesized logic alone is 224,912 cells (28,114
   per lane at 12 hypotheses against an estimate of 24,000), and the top's
   logic is 31,020 cells against 16,000. Run r10 removed what the layout
   added without a constraint asking for it (the top fell from 64,233 to
@@ -137,9 +218,15 @@ Open:
   count of 86, whose bit 3 is 0, at 12 hypotheses), and an estimate start
   meeting a one-cycle core reset (an input that the configuration stage's
   own phase assertion refuses).
+- The ECO's top is not signed off: its hold at FF (2.434 ps) and clock
+  slew at TT (59.123 ps) are a few femtoseconds worse than release 1.1's,
+  against its goals, after the router moved neighbouring wires, and in
+  r13's build the lane's GDS was rewritten after its sign-off (`levels`).
+  The fix is to hold the released wires and clock nets in the ECO's route,
+  then a whole `make signoff` from a clean clone.
 - The top's clock slew at TT passes with 0.9 ps to spare (59.1 ps against
   60 at `u_router.re_iq[6]`), and its hold at FF with 2.5 ps at sign-off;
-  either can move with any change to the layout.
+  either can move with any change to the layout, as the ECO shows.
 
 ## Tools
 
@@ -158,8 +245,10 @@ The test command, which CI runs:
 
 Other useful targets:
 
-    make signoff                     # both levels from the RTL, sign-off on each, hand-off, own checks
-    make handoff                     # the views for chip integration, in build/handoff
+    make signoff                     # both levels and the ECO, sign-off on each, hand-off, own checks
+    make handoff                     # the views for chip integration (release 1.2), in build/handoff
+    make eco                         # the revision 2 ECO on the released top, to GDS and views
+    make eco-equivalence eco-flat-timing eco-clock-report eco-targets eco-floorplan
     make lane-final top-final        # both levels to GDS
     make clock-report flat-timing targets cell-account
     make -f tools/bench.mk bench-verilator bench-sim
