@@ -64,6 +64,10 @@ Which release each view of the hand-off (`make handoff`) belongs to:
 | SDC of both modes at SS and FF, clock reports | 1.2 (resolved on the ECO's top) |
 | corrected sequential libraries | 1.1 (unchanged) |
 
+Until release 1.2 is signed off, the hand-off of release 1.1 is rebuilt with
+`make handoff HANDOFF_TOP_DIR=build/bms_top/final HANDOFF_SIGNOFF_NAME=bms_top
+HANDOFF_TIMING_DIR=build/timing`.
+
 ## Release 1.1
 
 Release 1.1 is commit ef6b8db, from one `make signoff` run from a clean
