@@ -1,6 +1,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
 PYTHON_EXE ?= python3
+export PYTHON_EXE
 THREADS := 8
 
 include tools/tools.mk

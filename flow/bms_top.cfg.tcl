@@ -206,6 +206,21 @@ set eco_isolation_buffer BUFx2_ASAP7_75t_R
 # is routed around released wires.
 set eco_placed_setup_margin 30
 
+# The ECO's route holds every released wire, save signal wires up to this
+# layer over a pin of a new cell, which the router may move to reach the pin.
+set eco_pin_access_layer M2
+# From this layer up (the clock layers), new wires keep off held clock wires
+# by the clock rule's spacing and at least this many tracks.
+set eco_keep_apart_layer M4
+set eco_keep_apart_tracks 1
+
+# Hold guard: the release's thinnest hold ends (a list generated from its
+# sign-off) each get this delay cell, where setup slack (ps, on placement
+# estimates at SS) leaves this much room.
+set eco_hold_guard_list eco/release_thin_hold.txt
+set eco_hold_guard_cell HB1xp67_ASAP7_75t_R
+set eco_hold_guard_setup_room 100
+
 # FILL
 set filler_cells {}
 foreach flavour {R L SL} {

@@ -14,8 +14,19 @@ foreach inst [$block getInsts] {
   set released([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 array set pins_before {}
+array set pin_names_before {}
+proc pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $names]
+}
 foreach net [$block getNets] {
   set pins_before([$net getName]) [llength [$net getITerms]]
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set pin_names_before([$net getName]) [pin_names $net]
+  }
 }
 global_route -start_incremental
 
@@ -276,39 +287,332 @@ for {set pass 0} {$pass < $eco_place_passes} {incr pass} {
 }
 
 # ROUTE AGAIN
-# The nets of new cells, and released nets that lost or gained a pin, are
-# routed again.
-proc route_changes {} {
-  detailed_placement -max_displacement $::eco_max_displacement
-  check_placement -verbose
-
+# Pins of new cells, binned, and whether a net has wire on the pin access
+# layers over one of them.
+proc new_pin_boxes {} {
+  array unset ::pin_bins
+  array set ::pin_bins {}
   foreach inst [$::block getInsts] {
     if {[info exists ::released([$inst getName])]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[$box xMin] / 2000}]} {$bx <= [$box xMax] / 2000} {incr bx} {
+        for {set by [expr {[$box yMin] / 2000}]} {$by <= [$box yMax] / 2000} {incr by} {
+          lappend ::pin_bins($bx,$by) $rect
+        }
+      }
+    }
+  }
+}
+proc over_new_pin {net} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getRoutingLevel] > $::eco_pin_access_level} {
+      continue
+    }
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
+      for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
+        if {![info exists ::pin_bins($bx,$by)]} {
+          continue
+        }
+        foreach rect $::pin_bins($bx,$by) {
+          if {$x0 < [lindex $rect 2] && $x1 > [lindex $rect 0] && $y0 < [lindex $rect 3] && $y1 > [lindex $rect 1]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+proc all_routed {} {
+  foreach net [dict values $::fresh] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+set eco_pin_access_level [[[ord::get_db_tech] findLayer $eco_pin_access_layer] getRoutingLevel]
+set eco_keep_apart_level [[[ord::get_db_tech] findLayer $eco_keep_apart_layer] getRoutingLevel]
+
+# A fixed wire keeps only the layer's least spacing from new wires. Held
+# clock nets keep new wires off by blockages beside their runs, from the given
+# layer up and for the route only: by their rule's spacing, and at least by
+# the given number of tracks, so that no new wire runs beside a clock wire.
+# The router's last count includes those blockages, so the design is checked
+# once they are gone.
+proc held_route {prefix keep_apart} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set strips {}
+  foreach net [expr {$keep_apart ? [$::block getNets] : {}}] {
+    if {[$net getWireType] ne "FIXED" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] < $::eco_keep_apart_level} {
+        continue
+      }
+      set grow [expr {$::eco_keep_apart_tracks * [$layer getPitch]}]
+      if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getSpacing] - [$layer getSpacing] > $grow} {
+          set grow [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        }
+      }
+      if {$grow <= 0} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {$x1 - $x0 >= $y1 - $y0} {
+        lappend strips [odb::dbObstruction_create $::block $layer $x0 $y1 $x1 [expr {$y1 + $grow}]]
+        lappend strips [odb::dbObstruction_create $::block $layer $x0 [expr {$y0 - $grow}] $x1 $y0]
+      } else {
+        lappend strips [odb::dbObstruction_create $::block $layer $x1 $y0 [expr {$x1 + $grow}] $y1]
+        lappend strips [odb::dbObstruction_create $::block $layer [expr {$x0 - $grow}] $y0 $x0 $y1]
+      }
+    }
+  }
+  puts "eco route: [llength $strips] blockages keep new wires off the clock nets"
+  if {[catch {detailed_route -output_drc $prefix.drc.rpt -bottom_routing_layer $::route_bottom_layer \
+      -top_routing_layer $::route_top_layer -verbose 1} message]} {
+    puts "eco route: the route stopped: $message"
+  }
+  foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+  }
+  drt::check_drc -output_file $::stage_dir/drc.rpt
+}
+proc route_violations {} {
+  set drc_file [open $::stage_dir/drc.rpt]
+  set count [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  if {$count == 0 && [file size $::stage_dir/drc.rpt] > 0} {
+    error "$::stage_dir/drc.rpt is not empty, but no violation could be counted in it"
+  }
+  return $count
+}
+
+# The nets of new cells, and released nets that lost or gained a pin, are
+# routed again.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+# Each route takes only the nets that changed since the last: nets whose pins
+# changed, nets of new cells that were placed, moved or resized since, and
+# nets left without wire. Nets routed before stay as they were routed.
+array set pins_at_route {}
+array set cells_at_route {}
+proc route_changes {} {
+  detailed_placement -max_displacement $::eco_max_displacement
+  check_placement -verbose
+
+  set ::fresh [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::released($name)]} {
+      continue
+    }
+    set state [cell_state $inst]
+    if {[info exists ::cells_at_route($name)] && $::cells_at_route($name) eq $state} {
+      continue
+    }
+    set ::cells_at_route($name) $state
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set ::touched [$net getName] $net
+        dict set ::fresh [$net getName] $net
       }
     }
   }
   foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
     set name [$net getName]
-    if {[info exists ::pins_before($name)] && $::pins_before($name) != [llength [$net getITerms]]} {
-      dict set ::touched $name $net
+    if {[info exists ::pins_at_route($name)]} {
+      set before $::pins_at_route($name)
+    } elseif {[info exists ::pin_names_before($name)]} {
+      set before $::pin_names_before($name)
+    } else {
+      set before {}
+    }
+    set now [pin_names $net]
+    if {$now ne $before || ([$net getWire] eq "NULL" && [llength $now] + [llength [$net getBTerms]] > 1)} {
+      dict set ::fresh $name $net
     }
   }
-  foreach net [dict values $::touched] {
+  foreach name [dict keys $::fresh] {
+    set ::pins_at_route($name) [pin_names [dict get $::fresh $name]]
+    dict set ::touched $name [dict get $::fresh $name]
+  }
+  puts "eco route: [dict size $::fresh] nets to route in this round"
+  # A released net that only gained pins (an isolation buffer's input) keeps
+  # its wiring, which the router extends; the others are routed anew.
+  set kept_wiring 0
+  foreach net [dict values $::fresh] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists ::pin_names_before($name)]} {
+      set now [pin_names $net]
+      set lost 0
+      foreach pin $::pin_names_before($name) {
+        if {[lsearch -sorted $now $pin] < 0} {
+          set lost 1
+          break
+        }
+      }
+      if {!$lost} {
+        incr kept_wiring
+        continue
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  puts "eco route: $kept_wiring released nets keep their wiring and gain pins"
+  global_route -end_incremental
+
+  # Every other routed net is held as fixed wiring, so that the router routes
+  # only the touched nets round it, except signal nets with wire on the pin
+  # access layers over a pin of a new cell: those may be moved where a pin
+  # needs the room. Where that route cannot close, a second one frees every
+  # signal net and mends what is left by moving the fewest. Clock nets stay
+  # fixed throughout. The held nets that the routes move are counted as
+  # routed again.
+  incr ::route_round
+  set prefix $::stage_dir/route_$::route_round
+  write_def $prefix.before.def
+  new_pin_boxes
+  set held_signal {}
+  set held_clock {}
+  set movable 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $::fresh [$net getName]]
+        || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setWireType FIXED
+      lappend held_clock $net
+    } elseif {[over_new_pin $net]} {
+      incr movable
+    } else {
+      $net setWireType FIXED
+      lappend held_signal $net
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::stage_dir/drc.rpt -bottom_routing_layer $::route_bottom_layer \
-    -top_routing_layer $::route_top_layer -verbose 1
+  puts "eco route: [llength $held_signal] signal and [llength $held_clock] clock nets held, $movable movable"
+  held_route $prefix.held 1
+  if {[route_violations] > 0 || ![all_routed]} {
+    puts "eco route: mending with every signal net free"
+    foreach net $held_signal {
+      $net setWireType ROUTED
+    }
+    held_route $prefix.mended 1
+    if {[route_violations] > 0 || ![all_routed]} {
+      puts "eco route: mending again, without the blockages"
+      held_route $prefix.mended_again 0
+    }
+    if {[route_violations] > 0 || ![all_routed]} {
+      error "the ECO's route left violations or open nets"
+    }
+  }
+  foreach net [concat $held_signal $held_clock] {
+    $net setWireType ROUTED
+  }
+  write_def $prefix.after.def
+  exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/../scripts/def_nets.py changed --output $prefix.moved \
+    $prefix.before.def $prefix.after.def
+  set moved_file [open $prefix.moved]
+  set mended 0
+  foreach name [split [string trim [read $moved_file]] "\n"] {
+    if {$name ne "" && ![dict exists $::fresh $name]} {
+      set net [$::block findNet $name]
+      if {[$net getSigType] eq "CLOCK"} {
+        error "clock net $name moved although it was held"
+      }
+      dict set ::touched $name $net
+      incr mended
+    }
+  }
+  close $moved_file
+  puts "eco route: $mended held signal nets moved"
+  foreach net [dict values $::fresh] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "net [$net getName] has no wiring after the ECO's route"
+    }
+  }
 }
+set route_round 0
+
+# HOLD GUARD
+# The ECO's new wires change the coupling that sign-off reads on the clock
+# tree and on data nets far from the change, by a few tenths of a picosecond
+# at FF. The hold ends that release 1.1 met most narrowly (eco/release_thin_hold.txt,
+# from its sign-off) each get a delay cell before them, where setup has room,
+# so that the ECO cannot take them below release 1.1's figure.
+estimate_parasitics -placement
+set guard_file [open $eco_hold_guard_list]
+set guarded 0
+foreach line [split [read $guard_file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set name [lindex [split [string trim $line] " "] 0]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "hold guard: $name is no pin of the design"
+  }
+  if {[get_property $pin slack_max] < $eco_hold_guard_setup_room} {
+    error "hold guard: $name has too little setup slack for a delay cell"
+  }
+  incr guarded
+  insert_buffer -buffer_cell $eco_hold_guard_cell -load_pins $pin \
+    -buffer_name ${eco_prefix}hold_guard$guarded -net_name ${eco_prefix}hold_guard$guarded
+  set at [string last / $name]
+  set load [[$block findInst [string range $name 0 [expr {$at - 1}]]] findITerm [string range $name [expr {$at + 1}] end]]
+  set cell NULL
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set cell [$iterm getInst]
+    }
+  }
+  if {$cell eq "NULL" || [[$cell getMaster] getName] ne $eco_hold_guard_cell} {
+    error "hold guard: no delay cell drives $name"
+  }
+  $cell setDoNotTouch 1
+}
+close $guard_file
+puts "eco hold guard: $guarded delay cells"
 
 # REPAIR ON PLACEMENT
 # The new cells come with the sizes that synthesis chose, so they are sized
@@ -390,9 +694,31 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+# Hold padding may leave a slow cell on a long new net, so slew and load
+# limits are repaired once more.
+repair_design
 hold_released 0
 
 route_changes
+
+# LIMITS ON THE ROUTE
+# Slew and load limits are read from the new route's extraction; a miss is
+# repaired on the new logic and routed again, once.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/rerouted.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/rerouted.spef
+}
+read_spef -name routed $stage_dir/rerouted.spef
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $report "limit misses on the route $limit_misses"
+if {$limit_misses > 0} {
+  hold_released 1
+  global_route -start_incremental
+  repair_design
+  hold_released 0
+  route_changes
+}
 
 # THRESHOLD SWAPS
 # A released path that the new loads slowed may take faster thresholds on its
@@ -422,11 +748,12 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence {vt_swap}
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch [string match ${eco_prefix}hold_guard* [$inst getName]]
   if {[info exists released_placed([$inst getName])]} {
     $inst setPlacementStatus LOCKED
   }
 }
+
 
 # ANTENNAS
 check_antennas -report_file $stage_dir/antenna.rpt
@@ -484,6 +811,9 @@ if {$moved > 0} {
   error "$moved released cells moved"
 }
 puts $report "nets rerouted [dict size $touched]"
+set rerouted_file [open $stage_dir/rerouted.txt w]
+puts $rerouted_file [join [lsort [dict keys $touched]] "\n"]
+close $rerouted_file
 set drc_file [open $stage_dir/drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file

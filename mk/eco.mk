@@ -60,7 +60,7 @@ eco-patch: $(ECO_PATCH_DIR)/patch.txt
 # The patch is applied to the routed top of the release: new cells in free
 # sites, dead gates removed, the touched nets routed again, and fill.
 ECO_STAGE := $(ECO_BUILD)/bms_top/eco
-ECO_SCRIPTS := flow/eco_logic.tcl flow/report_corners.tcl
+ECO_SCRIPTS := flow/eco_logic.tcl scripts/def_nets.py flow/report_corners.tcl eco/release_thin_hold.txt
 
 $(ECO_STAGE)/inputs.sha: $(ECO_PATCH_DIR)/patch.txt $(ECO_START) $(VIEWS_bms_top) $(ICG_LIBS) FORCE
 	$(call content_stamp,$(ECO_PATCH_DIR)/patch.txt $(ECO_START) $(VIEWS_bms_top) $(ICG_LIBS) $(SDC_bms_top) \
@@ -123,8 +123,18 @@ $(ECO_BUILD)/checks/floorplan_check.txt: $(ECO_STAGE)/bms_top.odb scripts/check_
 	  --platform $(PLATFORM_DIR) $(VIEWS_bms_top) > $@.next || { cat $@.next; false; }
 	mv $@.next $@
 
-.PHONY: eco-floorplan eco-targets
+# Every released net that the ECO did not route again keeps its connections and wiring as
+# release 1.1 routed them.
+$(ECO_BUILD)/checks/wires.txt: $(ECO_STAGE)/bms_top.odb scripts/def_nets.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/def_nets.py compare --rerouted $(ECO_STAGE)/rerouted.txt \
+	  $(BUILD)/bms_top/final/bms_top.def $(ECO_STAGE)/bms_top.def > $@.next || { cat $@.next; false; }
+	mv $@.next $@
+
+.PHONY: eco-floorplan eco-targets eco-wires
 eco-floorplan: $(ECO_BUILD)/checks/floorplan_check.txt
+	cat $<
+eco-wires: $(ECO_BUILD)/checks/wires.txt
 	cat $<
 
 eco-targets: lane-final $(ECO_STAGE)/bms_top.odb $(BUILD)/bms_lane/place/bms_lane.odb
@@ -133,6 +143,14 @@ eco-targets: lane-final $(ECO_STAGE)/bms_top.odb $(BUILD)/bms_lane/place/bms_lan
 	  --lane $(BUILD)/bms_lane/final/bms_lane.def --top $(ECO_STAGE)/bms_top.def \
 	  $(addprefix --lef ,$(filter %.lef,$(VIEWS_bms_top))) > $(ECO_BUILD)/checks/targets.txt; \
 	  status=$$?; cat $(ECO_BUILD)/checks/targets.txt; exit $$status
+
+# HOLD GUARD LIST
+# The release's thinnest hold ends, from the sign-off of release 1.1 (run r12), for the ECO's
+# hold guard. The list is committed; this target writes it again from that sign-off's tables.
+.PHONY: eco-thin-hold
+eco-thin-hold:
+	$(PYTHON_EXE) scripts/eco_thin_hold.py --window 0.0025 --run r12 -o eco/release_thin_hold.txt \
+	  $(BUILD)/signoff/bms_top/timing/func/FF/sta.tsv $(BUILD)/signoff/bms_top/timing/shift/FF/sta.tsv
 
 # FROZEN LAYOUT
 # The released cells that the ECO removed or resized, as exceptions of its sign-off. The file is

@@ -57,6 +57,7 @@ step targets make targets
 step eco_targets make eco-targets
 step floorplan make lane-place top-place
 step eco_floorplan make eco-floorplan
+step eco_wires make eco-wires
 step scan_shift make -f tools/checks.mk check-scan-shift \
   SCAN_LANE_NETLIST=build/bms_lane/final/bms_lane.v SCAN_TOP_NETLIST=build/bms_top/final/bms_top.v
 step eco_scan_shift make -f tools/checks.mk check-scan-shift-chip CHECK_DIR=build/eco/checks \
