@@ -213,6 +213,11 @@ set eco_pin_access_layer M2
 # by the clock rule's spacing and at least this many tracks.
 set eco_keep_apart_layer M4
 set eco_keep_apart_tracks 1
+# The clock path to the pin of release 1.1's worst clock slew at TT is
+# shielded from this layer up: released signal wires beside it move a track
+# away.
+set eco_shield_clock_pins {u_router.re_iq[6]$_DFF_P_/CLK}
+set eco_shield_layer M3
 
 # Hold guard: the release's thinnest hold ends (a list generated from its
 # sign-off) each get this delay cell, where setup slack (ps, on placement

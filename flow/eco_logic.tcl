@@ -28,6 +28,37 @@ foreach net [$block getNets] {
     set pin_names_before([$net getName]) [pin_names $net]
   }
 }
+# SHIELDED CLOCK PATHS
+# The clock nets from the root to each listed clock pin, where release 1.1's
+# clock slew was thinnest. The ECO's route keeps one track free beside their
+# wires from the given layer up, moving released signal wires out of it, so
+# that their load can only fall.
+set shielded {}
+foreach name $eco_shield_clock_pins {
+  set at [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$at - 1}]]]
+  if {$inst eq "NULL"} {
+    error "shielded clock pin $name is not in the design"
+  }
+  set net [[$inst findITerm [string range $name [expr {$at + 1}] end]] getNet]
+  while {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $net ni $shielded} {
+    lappend shielded $net
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+}
+puts "eco shield: [llength $shielded] clock nets"
+
 global_route -start_incremental
 
 # Every released cell that is placed is locked until the results are written,
@@ -311,6 +342,59 @@ proc new_pin_boxes {} {
     }
   }
 }
+# Wires of the shielded clock nets, grown by a track, binned by layer.
+proc shield_boxes {} {
+  array unset ::shield_bins
+  array set ::shield_bins {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net $::shielded {
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < $::eco_shield_level} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set grow [$layer getPitch]
+      set rect [list [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
+      set level [$layer getRoutingLevel]
+      for {set bx [expr {[lindex $rect 0] / 2000}]} {$bx <= [lindex $rect 2] / 2000} {incr bx} {
+        for {set by [expr {[lindex $rect 1] / 2000}]} {$by <= [lindex $rect 3] / 2000} {incr by} {
+          lappend ::shield_bins($level,$bx,$by) $rect
+        }
+      }
+    }
+  }
+}
+proc beside_shielded {net} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set level [[$shape getTechLayer] getRoutingLevel]
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
+      for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
+        if {![info exists ::shield_bins($level,$bx,$by)]} {
+          continue
+        }
+        foreach rect $::shield_bins($level,$bx,$by) {
+          if {$x0 < [lindex $rect 2] && $x1 > [lindex $rect 0] && $y0 < [lindex $rect 3] && $y1 > [lindex $rect 1]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
 proc over_new_pin {net} {
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
@@ -351,6 +435,7 @@ proc all_routed {} {
 }
 set eco_pin_access_level [[[ord::get_db_tech] findLayer $eco_pin_access_layer] getRoutingLevel]
 set eco_keep_apart_level [[[ord::get_db_tech] findLayer $eco_keep_apart_layer] getRoutingLevel]
+set eco_shield_level [[[ord::get_db_tech] findLayer $eco_shield_layer] getRoutingLevel]
 
 # A fixed wire keeps only the layer's least spacing from new wires. Held
 # clock nets keep new wires off by blockages beside their runs, from the given
@@ -373,10 +458,16 @@ proc held_route {prefix keep_apart} {
         continue
       }
       set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] < $::eco_keep_apart_level} {
+      set from $::eco_keep_apart_level
+      set tracks $::eco_keep_apart_tracks
+      if {$net in $::shielded} {
+        set from $::eco_shield_level
+        set tracks [expr {max($tracks, 1)}]
+      }
+      if {[$layer getRoutingLevel] < $from} {
         continue
       }
-      set grow [expr {$::eco_keep_apart_tracks * [$layer getPitch]}]
+      set grow [expr {$tracks * [$layer getPitch]}]
       if {$rule ne "NULL"} {
         set layer_rule [$rule getLayerRule $layer]
         if {$layer_rule ne "NULL" && [$layer_rule getSpacing] - [$layer getSpacing] > $grow} {
@@ -512,6 +603,7 @@ proc route_changes {} {
   set prefix $::stage_dir/route_$::route_round
   write_def $prefix.before.def
   new_pin_boxes
+  shield_boxes
   set held_signal {}
   set held_clock {}
   set movable 0
@@ -523,7 +615,7 @@ proc route_changes {} {
     if {[$net getSigType] eq "CLOCK"} {
       $net setWireType FIXED
       lappend held_clock $net
-    } elseif {[over_new_pin $net]} {
+    } elseif {[over_new_pin $net] || [beside_shielded $net]} {
       incr movable
     } else {
       $net setWireType FIXED
