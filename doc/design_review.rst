@@ -278,8 +278,10 @@ configuration. The table keeps the cases found and what covers each.
        arrival can shift although the tree's cells stay.
      - medium
      - The ECO's clock report at SS and FF is compared with that of
-       release 1.1 in the run record.
-     - Clock report of run r13 against r12.
+       release 1.1 in the run record. Since run r14 the ECO's route holds
+       every clock net as fixed wiring, and no clock net moves.
+     - Clock report of run r13 against r12; ``make eco-wires`` (no held
+       net differs from release 1.1) in run r14.
    * - E9
      - The lane command error (``LANE_STATUS`` [7]) has no bus command that
        raises it, so its term of the summary is untested.
@@ -299,3 +301,46 @@ configuration. The table keeps the cases found and what covers each.
      - low
      - The override is private to its rule.
      - ``make eco-equivalence`` after a change of the patch script.
+
+Cases found by the ECO's runs
+-----------------------------
+
+Runs r13 and r14 found three more cases, each with its fix in the ECO's
+stage and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The router routes the ECO's nets again and moves released wires
+       beside them, clock wires among them (1,229 released nets in r13), so
+       the release's thin margins move on paths far from the change.
+     - high
+     - Each route takes only the nets changed since the last; every other
+       routed net is held as fixed wiring, and only signal nets over a new
+       cell's pin, or left with a rule open, move. New wires keep a track
+       off clock wires from M4 up.
+     - ``make eco-wires``; the ECO's sign-off ``goals`` (run r14).
+   * - F2
+     - New wires still change the coupling that sign-off reads on the clock
+       tree and on data nets: in a trial with every released wire held,
+       hold at FF fell from 2.471 to 1.8 ps on a path far from the change.
+     - high
+     - Hold guard: the 38 hold ends that release 1.1 met within 2.5 ps of
+       its worst (``eco/release_thin_hold.txt``, from its sign-off) each get
+       a delay cell where setup has room.
+     - ``goals`` hold_slack_ns of the ECO's sign-off (run r14).
+   * - F3
+     - Hold repair put a delay cell on an isolation buffer that drives
+       105 um, and the slew and load limits failed there at sign-off.
+     - medium
+     - Slew and load limits are repaired again after hold repair and read
+       on the route, with one more repair and route on a miss.
+     - ``electrical`` of the ECO's sign-off (run r14).
+

@@ -12,10 +12,12 @@ sign-off in both modes (see Hand-off views). The ports, registers and reset
 behaviour are specified in the interface document (Olallie-BMS interface).
 
 Release 1.2 changes the top by a functional ECO on its routed layout (run
-r13): the register map's revision 2 adds ``ERROR_SUMMARY`` and reads ``ID``
+r14): the register map's revision 2 adds ``ERROR_SUMMARY`` and reads ``ID``
 as 0x424D5302. Pins, outline, macro places, placement of every released
-cell and the clock tree are those of release 1.1, so every figure of these
-notes that is not marked otherwise holds for both releases. The lane is that
+cell, the clock tree and its wiring are those of release 1.1, and so is the
+wiring of every released net that the ECO did not route again, so every
+figure of these notes that is not marked otherwise holds for both
+releases. The lane is that
 of release 1.1. The hand-off of release 1.2 carries the top's GDS, LEF,
 Liberty, netlist and SPEF of the ECO, the lane's views of release 1.1, and
 clock reports and constraints resolved on the ECO's top. Software that

@@ -31,28 +31,43 @@ configuration of its own, `signoff/bms_top_eco.toml`, with the locked
 limits of the top and a `[frozen]` table that keeps the release's pins,
 outline, placement and clock tree.
 
-The ECO ran as run r13 on the build of release 1.1 (`runs/r13_eco_revision2.rst`).
-Its top passes 28 checks of the sign-off command, frozen layout, equivalence,
-the RTL check, bench, gate simulation, mutants, slack in both modes at SS,
-TT and FF, clocks, electrical, DRC and LVS among them, and every project
-check on it passes, the hand-off's timing comparison too (0.0 ps from
-sign-off in both modes at SS and FF). **It is not signed off:**
+The ECO's first run, r13 (`runs/r13_eco_revision2.rst`), left its top 2
+femtoseconds to 37 femtoseconds short of release 1.1's hold at FF and clock
+slew at TT: the router moved 1,229 released nets, 16 clock nets among them,
+while it routed the ECO's nets. Run r14 (`runs/r14_eco_held_route.rst`)
+ran it with a route that holds release 1.1's wiring: each route takes only
+the nets changed since the last, every other routed net is held as fixed
+wiring (clock nets always), new wires keep a track off clock wires from M4
+up, the clock path of the worst clock slew is shielded from M3 up, and the
+38 hold ends that release 1.1 met most narrowly get a delay cell each (hold
+guard). 41,347 released nets keep their wiring byte for byte (`make
+eco-wires`), no clock net moves, and no released cell moves.
 
-    SIGNOFF FAIL bms_top_eco (not signed off): 28 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults, record
+r14 ran from a clean clone: `make signoff` at 3cf912b built both levels,
+checked release 1.1's DEFs against their SHA-256 and signed off the lane
+and the top; it was stopped as the ECO's sign-off began, and the rest of
+the script ran in the same build at d8a137f, whose only change is the
+shielded clock path, since trials had shown the 3cf912b route 2 fs over
+the clock slew goal. **All three sign-offs pass:**
 
-- `goals`: the ECO's own goals hold it to the thin margins of release 1.1,
-  and two moved by a few femtoseconds: hold at FF is 2.434 ps against
-  2.471 ps, and the clock slew at TT 59.123 ps against 59.121 ps, both on
-  the same pins as in release 1.1 and far from the new logic. The router
-  moved neighbouring wires while it routed the ECO's nets again, and the
-  ECO stage does not yet hold the released wires and clock nets as they
-  were routed.
-- `levels`: in r13's build the lane's GDS was written again after the lane's
-  own sign-off, so no lane run has judged that file, and the top's power
-  leaves the lanes out. A whole `make signoff` judges the lane first.
+    SIGNOFF PASS bms_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bms_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bms_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Release 1.1 therefore stays the signed-off release. The three items stand
-in `signoff/pending` with their figures.
+The ECO's goals hold it to release 1.1's figures: hold at FF 3.608 ps
+against 2.471, clock slew at TT 59.111 ps against 59.121 (both on the same
+pins as in release 1.1), setup met (+13.6 ps at SS against +16.0), no
+released cell moved, 1,079 cells added and 276 removed. One project check fails on
+the ECO's top: flat timing on the router's extraction reads setup at SS
+-2.1 ps on one new read path (`u_regs.read_word[13]` to
+`u_regs.core_read_data[1]`), where sign-off reads the top +13.6 ps; the ECO
+stage's own repair left -2.4 ps there (see Open). The hand-off's timing
+comparison reads that flat timing and did not run either. The other project
+checks of the run pass on the ECO's top: equivalence to the patched RTL with
+every point decided, the clock report, targets, floorplan, the held wires,
+the scan shift through its 36 chains.
+**Release 1.2 is d8a137f, signed off by the sign-off command in run r14**,
+with that project check open.
 
 Which release each view of the hand-off (`make handoff`) belongs to:
 
@@ -64,8 +79,8 @@ Which release each view of the hand-off (`make handoff`) belongs to:
 | SDC of both modes at SS and FF, clock reports | 1.2 (resolved on the ECO's top) |
 | corrected sequential libraries | 1.1 (unchanged) |
 
-Until release 1.2 is signed off, the hand-off of release 1.1 is rebuilt with
-`make handoff HANDOFF_TOP_DIR=build/bms_top/final HANDOFF_SIGNOFF_NAME=bms_top
+The hand-off of release 1.1 is rebuilt with `make handoff
+HANDOFF_TOP_DIR=build/bms_top/final HANDOFF_SIGNOFF_NAME=bms_top
 HANDOFF_TIMING_DIR=build/timing`.
 
 ## Release 1.1
@@ -90,35 +105,36 @@ causes fixed in the flow since (`runs/r11_closing_run.rst`).
 
 ## Targets and results
 
-Release 1.1's figures come from run r12 and release 1.2's from run r13,
-whose lane is that of release 1.1.
+Release 1.1's figures come from run r12 (run r14 rebuilt it and its two
+sign-offs read the same figures) and release 1.2's from run r14, whose lane
+is that of release 1.1.
 
 | target | specification | release 1.1 | release 1.2 | source |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | +17.3 ps at sign-off; +5.5 ps flat | r12, r13 |
-| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | +2.4 (2.434) ps at sign-off; +5.0 ps flat | r12, r13 |
-| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | +14.7 ps (SS), +2.4 ps (FF) at sign-off; flat +6.3 ps (SS), +4.4 ps (FF) | r12, r13 |
-| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | the same | bench `workload`, r12, r13 |
+| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | +13.6 ps at sign-off; -2.1 ps flat (fails, see Open) | r12, r14 |
+| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | +3.6 (3.608) ps at sign-off; +5.2 ps flat | r12, r14 |
+| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | +13.9 ps (SS), +3.6 ps (FF) at sign-off; flat +6.2 ps (SS), +4.0 ps (FF) | r12, r14 |
+| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | the same | bench `workload`, r12, r14 |
 | hypotheses per pass | 12 to 24, 16 planned | 12; the bench also passes `noise_sweep` at 24 | the same | bench `workload`, `noise-sweep` |
-| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | the same | bench `workload`, r12, r13 |
-| placed cells | about 210,000 | 283,042 (8 x 30,421 + 39,674, taps and fill apart): missed, corrected plan 284,000 | 283,811 (8 x 30,421 + 40,443): missed | `make targets`, `make eco-targets` |
+| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | the same | bench `workload`, r12, r14 |
+| placed cells | about 210,000 | 283,042 (8 x 30,421 + 39,674, taps and fill apart): missed, corrected plan 284,000 | 283,845 (8 x 30,421 + 40,477): missed | `make targets`, `make eco-targets` |
 | lane cells | about 24,000 | 28,114 synthesized, 30,421 placed; corrected plan 30,500 | the same | r12 |
-| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | 31,028 synthesized, 40,443 placed | r12, r13 |
+| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | 31,028 synthesized, 40,477 placed | r12, r14 |
 | SLVT share | 28% at most | lane 13.4%, top 10.1%, all cells 12.9% | the same to 0.1% | `make targets`, `make eco-targets` |
 | lane utilization, aspect | 58%, 1.5:1 | 59.5% placed (60.7% routed), 105.408 x 71.280 um (1.48:1 on the grid) | the same | r12 |
-| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | the same (kept by the frozen layout) | r12, r13 |
+| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | the same (kept by the frozen layout) | r12, r14 |
 | die area at RTL freeze | lane 7,514 um2, top 132,751 um2 at most | 7,513.5 and 132,750.6 um2 | the same | sign-off goals |
-| clk_core insertion at SS | 600 ps | 450.4 ps | 450.6 ps | clock reports |
-| divided clock insertion at SS | 715 ps | clk_div2 459.3 ps, clk_div4 435.3 ps | 459.4 ps, 435.3 ps | clock reports |
-| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | 386.9 to 423.9 ps (T = 405.4 ps) | clock reports |
-| skew within a clock at SS | 100 ps | core 30.2, div2 49.1 (RE branch included), div4 15.3 ps | 30.2, 49.2, 15.4 ps | clock reports |
-| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | at most 36.6 ps (SS), 38.4 ps (FF) | clock reports |
+| clk_core insertion at SS | 600 ps | 450.4 ps | 450.7 ps | clock reports |
+| divided clock insertion at SS | 715 ps | clk_div2 459.3 ps, clk_div4 435.3 ps | 459.3 ps, 435.1 ps | clock reports |
+| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | 386.8 to 423.8 ps (T = 405.3 ps) | clock reports |
+| skew within a clock at SS | 100 ps | core 30.2, div2 49.1 (RE branch included), div4 15.3 ps | 30.4, 49.1, 15.4 ps | clock reports |
+| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | at most 36.3 ps (SS), 38.8 ps (FF) | clock reports |
 | clk_div2 at the RE capture flops, SS | 360 to 420 ps | 374.7 to 379.5 ps | 374.7 to 379.5 ps | clock reports |
-| clock slew at TT | 60 ps | top 59.1 ps, lane 32.2 ps | top 59.123 ps | sign-off `clocks` |
+| clock slew at TT | 60 ps | top 59.1 ps, lane 32.2 ps | top 59.111 ps | sign-off `clocks` |
 | static IR drop | 2.5% top, 0.5% lane | top 1.34%, lane 0.23% | top 1.34% | sign-off `ir` |
-| power on the workload, TT | - | 198.4 mW (lanes 6.55 mW each) | 146.1 without the lanes, which the failed `levels` check leaves uncounted mW | sign-off `power` |
+| power on the workload, TT | - | 198.4 mW (lanes 6.55 mW each) | 198.4 mW | sign-off `power` |
 | routing | lane M1-M6, top M1-M7 | both routed with no violation | top routed with no violation | sign-off `routing`, `drc` |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks) | top: SIGNOFF FAIL (28 checks pass; `levels` and `goals` fail) | `runs/signoff_bms_*.txt` |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks) | top: SIGNOFF PASS (30 checks) | `runs/signoff_bms_*.txt` |
 
 SRAM timing rests on typical-only views with a 10% derate, so figures that
 include SRAM paths are estimates.
@@ -126,7 +142,8 @@ include SRAM paths are estimates.
 ## What is closed and what is open
 
 The figures of this section come from run r12 (commit ef6b8db) for release
-1.1 and from run r13 for the revision 2 ECO.
+1.1 and from run r14 (d8a137f, in the build of a clean clone of 3cf912b) for
+release 1.2, the revision 2 ECO.
 
 Closed:
 
@@ -161,7 +178,7 @@ Closed:
   corrected sequential libraries. The constraints are timed afresh without
   the sign-off command's helper, in a session whose file trace shows it
   reads nothing else, and give sign-off's slack exactly in both modes at SS
-  and FF (r12 for release 1.1; r13 for release 1.2, whose top is the ECO's).
+  and FF (r12 for release 1.1; r14 for release 1.2, whose top is the ECO's).
 - The sequential libraries' clock gates: the kit's ICG cells carry a
   falling clock arc under a condition that a stock timer does not decide
   with `scan_en` held at 1, so the registers behind the gates went untimed
@@ -174,20 +191,31 @@ Closed:
   (`eco/`, `mk/eco.mk`, `flow/eco_logic.tcl`, `signoff/bms_top_eco.toml`):
   the patched bench passes its twelve runs, `error_summary` among them; the
   ECO's netlist is equal to the patched RTL with every point decided; its
-  own checks pass (flat timing in both modes at SS and FF, clock report,
-  targets, floorplan, scan shift through the 36 chains, hand-off with its
-  timing comparison); the release's final DEFs keep their SHA-256.
-  The ECO's top passes 28 checks of the sign-off command in run r13 and
-  fails two (see Release 1.2 and Open).
+  own checks pass in r14 (clock report, targets, floorplan, held wires,
+  scan shift through the 36 chains) except its flat timing and the
+  hand-off's comparison that reads it (see Open); the release's final DEFs
+  keep their SHA-256.
+  The ECO's route holds release 1.1's wiring (41,347 released nets as they
+  were routed, no clock net moved; `make eco-wires`), and a hold guard and a
+  shielded clock path keep the release's thinnest hold and clock slew.
+  All three sign-offs end in SIGNOFF PASS in run r14 (release 1.2).
 - The layout pictures carry no date or time, so a run that draws the same
   layout leaves them unchanged.
 
 Open:
 
-- A whole `make signoff` from a clean clone with the three sign-offs in one
-  run has not been made: r13 ran the ECO's stages and its sign-off on the
-  build of r12, which such a run rebuilds byte for byte. Until it has,
-  release 1.2 rests on r13.
+- The project's flat timing of the ECO's top, on the router's extraction,
+  fails setup at SS by 2.1 ps on one new path of the read data
+  (`u_regs.read_word[13]` to `u_regs.core_read_data[1]`, clk_div2 to
+  clk_core); sign-off reads the whole top +13.6 ps. The routes that hold the
+  released wires lead the new nets round them, and the ECO stage's setup
+  repair on the route ended at -2.4 ps on its own extraction without
+  failing. The fix is a repair that ends only on a met setup, then a new
+  run.
+- Run r14 is not one unbroken `make signoff`: the clean run at 3cf912b was
+  stopped as the ECO's sign-off began and the rest of the script ran at
+  d8a137f in the same build (the two differ only in the ECO's route). A
+  single `make signoff` at d8a137f or later has not been run.
 - The new register's logic was tested with ten hand variants of it; two
   pass the bench. The lane command error (`LANE_STATUS` [7]) has no bus
   command that raises it, so its term of the summary is untested (design
@@ -201,7 +229,7 @@ Open:
   estimate store's count, a clock mux select, a capture memory's enable,
   the top's copy of lane 4's estimating bit, the seed unit and lane 6's
   estimate done. They have no better test yet.
-- The placed-cell total, 283,042 (283,811 with the ECO), misses the
+- The placed-cell total, 283,042 (283,845 with the ECO), misses the
   requirements' 210,000 by a third. The eight lanes' synthesized logic alone is 224,912 cells (28,114
   per lane at 12 hypotheses against an estimate of 24,000), and the top's
   logic is 31,020 cells against 16,000. Run r10 removed what the layout
@@ -222,15 +250,16 @@ Open:
   count of 86, whose bit 3 is 0, at 12 hypotheses), and an estimate start
   meeting a one-cycle core reset (an input that the configuration stage's
   own phase assertion refuses).
-- The ECO's top is not signed off: its hold at FF (2.434 ps) and clock
-  slew at TT (59.123 ps) are a few femtoseconds worse than release 1.1's,
-  against its goals, after the router moved neighbouring wires, and in
-  r13's build the lane's GDS was rewritten after its sign-off (`levels`).
-  The fix is to hold the released wires and clock nets in the ECO's route,
-  then a whole `make signoff` from a clean clone.
 - The top's clock slew at TT passes with 0.9 ps to spare (59.1 ps against
-  60 at `u_router.re_iq[6]`), and its hold at FF with 2.5 ps at sign-off;
-  either can move with any change to the layout, as the ECO shows.
+  60 at `u_router.re_iq[6]`), and its hold at FF with 2.5 ps at sign-off in
+  release 1.1 (3.6 ps in release 1.2); either can move with any change to
+  the layout, as the ECO's first run showed. The ECO keeps them with a
+  shielded clock path and a hold guard on a list taken from release 1.1's
+  sign-off (`eco/release_thin_hold.txt`); a later change to the release
+  would need that list written again (`make eco-thin-hold`).
+- The ECO stage's own extraction reads setup at SS -2.4 ps on release 1.2's
+  top, where sign-off reads +13.6 ps, so its repairs aim on pessimistic
+  figures there.
 
 ## Tools
 
