@@ -160,3 +160,21 @@ eco-thin-hold:
 eco-frozen: $(ECO_STAGE)/bms_top.odb scripts/eco_frozen.py
 	$(PYTHON_EXE) scripts/eco_frozen.py --removed $(ECO_STAGE)/removed.txt --resized $(ECO_STAGE)/resized.txt \
 	  -o signoff/bms_top_eco.frozen.toml
+
+# PICTURE OF THE ECO'S TOP
+# Drawn as the release's pictures are (mk/pictures.mk), from the ECO's final DEF.
+doc/images/bms_top_eco_routed.png: $(ECO_STAGE)/bms_top.def flow/picture_views.tcl mk/pictures.mk
+	@mkdir -p $(PICTURE_DIR)
+	rm -f $(PICTURE_DIR)/bms_top_eco_routed.png $(PICTURE_DIR)/bms_top_eco_routed.small.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_INPUT=$(ECO_STAGE)/bms_top.def \
+	FLOW_MACRO_VIEWS="$(VIEWS_bms_top)" FLOW_PICTURE=top FLOW_IMAGE=$(PICTURE_DIR)/bms_top_eco_routed.png FLOW_IMAGE_WIDTH=1600 \
+	  openroad -no_init -exit flow/picture_views.tcl > $(PICTURE_DIR)/bms_top_eco_routed.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/bms_top_eco_routed.log; false; }
+	$(PICTURE_TOOL) $(PICTURE_DIR)/bms_top_eco_routed.png -strip -define png:exclude-chunks=date,time -colors $(PICTURE_COLOURS) \
+	  PNG8:$(PICTURE_DIR)/bms_top_eco_routed.small.png
+	@size=$$(wc -c < $(PICTURE_DIR)/bms_top_eco_routed.small.png); \
+	  if [ $$size -gt 400000 ]; then echo "bms_top_eco_routed.png: $$size bytes, over 400000"; exit 1; fi
+	cp $(PICTURE_DIR)/bms_top_eco_routed.small.png $@
+
+.PHONY: eco-picture
+eco-picture: doc/images/bms_top_eco_routed.png

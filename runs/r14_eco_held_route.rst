@@ -76,6 +76,9 @@ about 5 ps in release 1.1; the worst clock slew stays at the clock pin of
 ``u_router.re_iq[6]``. Setup at SS falls by 2.4 ps from release 1.1 and
 stays met; no goal bounds it beyond that.
 
+The picture of the ECO's top, ``doc/images/bms_top_eco_routed.png``, is
+drawn by ``make eco-picture`` from r14's final DEF of the ECO.
+
 The wire grew on every signal layer, M2 to M7 (629,477 to 645,414 um in
 all), and not on M1, M8 or M9.
 

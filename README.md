@@ -69,6 +69,12 @@ the scan shift through its 36 chains.
 **Release 1.2 is d8a137f, signed off by the sign-off command in run r14**,
 with that project check open.
 
+![Routed top of release 1.2, run r14](doc/images/bms_top_eco_routed.png)
+
+The routed top of release 1.2 (the ECO's top, run r14, `make eco-picture`):
+the layout of release 1.1 with the ECO's 1,079 cells in free sites of the
+spine.
+
 Which release each view of the hand-off (`make handoff`) belongs to:
 
 | view | release |
