@@ -568,6 +568,10 @@ flat view with the lanes as netlists is printed beside the project's flat
 timing.
 The constraints that each session read back must equal, line for line, those
 resolved with the helper, and in run r12 they did in all eight sessions.
+For release 1.2 the comparison passed in run r13 (0.0 ps in both modes at SS
+and FF); in run r14 it did not run, since it reads the project's flat timing
+of the ECO's top, which failed there (setup at SS -2.1 ps on the router's
+extraction).
 
 Clock gates in shift mode. The kit's sequential Liberty splits the falling
 arc from ``CLK`` to ``GCLK`` of every ICG cell in two, one under the condition
