@@ -36,7 +36,7 @@ bench-sim: $(BENCH_DIR)/poppy/sources.f $(BENCH_CASES)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/poppy_$$run.log; start=$$(date +%s.%N); \
 	  poppy sim -f $(BENCH_DIR)/poppy/sources.f --top $(BENCH_TOP) --cache $(BENCH_DIR)/poppy/cache \
-	    --build-threads $(BENCH_JOBS) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    --build-threads $(BENCH_JOBS) --threads $(BENCH_JOBS) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    printf "%-16s pass %6.1f s\n" $$run $$seconds; \
