@@ -343,6 +343,7 @@ signoff:
 
 include mk/pictures.mk
 include mk/eco.mk
+include tools/eco_variants.mk
 
 # OWN TIMING CHECKS
 # Included last, since it reads the final stage's input.
