@@ -40,7 +40,9 @@ step lane_function signoff run signoff/bms_lane.toml --only lock,design,bench -j
 # REVISION 2 ECO: PATCHED SOURCES, THEIR MODEL AND BENCH
 step eco_sources make eco-src
 step eco_model sh -c 'cd build/eco/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
-step eco_scripts python3 -m pytest -q -p no:cacheprovider tests/test_def_nets.py tests/test_eco_thin_hold.py
+step eco_scripts python3 -m pytest -q -p no:cacheprovider tests/test_def_nets.py tests/test_eco_thin_hold.py \
+  tests/test_eco_variants.py
+step eco_variants make eco-variants
 step eco_function signoff run signoff/bms_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_eco_function
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE
