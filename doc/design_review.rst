@@ -344,3 +344,13 @@ stage and the check that covers it.
        on the route, with one more repair and route on a miss.
      - ``electrical`` of the ECO's sign-off (run r14).
 
+Variants of the summary
+-----------------------
+
+``make eco-variants`` runs ``error_summary`` on small changes of the
+summary logic in the patched RTL (``tests/cases/eco_variants``), and found
+one more case like E9. No legal input sets the buffer overflow bit of
+``CARRIER_STATUS`` [4], because the hypothesis buffer asserts that a metric
+word is never pushed without room. A summary that counted that bit would
+pass every run. The variant is listed as an expected survivor with its
+reason, and the RTL is unchanged.
