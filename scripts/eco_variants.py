@@ -218,8 +218,9 @@ def main():
         verdict, seconds, detail = run_variant(name, diff, args, (command, log_pattern))
         verdicts[name] = verdict
         note = survivors.get(name, "") if verdict == "survived" else detail
-        rows.append((name, verdict, seconds, note or description))
-        print(f"{name:28s} {verdict:8s} {seconds:7.1f} s  {note or description}", flush=True)
+        shown = {"survived": "passed", "caught": "failed"}.get(verdict, verdict) if name == BASELINE else verdict
+        rows.append((name, shown, seconds, note or description))
+        print(f"{name:28s} {shown:8s} {seconds:7.1f} s  {note or description}", flush=True)
 
     problems = decide(verdicts, survivors)
     counts = {verdict: sum(1 for name, value in verdicts.items() if value == verdict and name != BASELINE)
