@@ -205,6 +205,12 @@ set eco_isolation_buffer BUFx2_ASAP7_75t_R
 # Repair on estimated wires aims past the routed margin, since the new logic
 # is routed around released wires.
 set eco_placed_setup_margin 30
+# Setup read on the routed extraction at SS must reach this floor (ps). Each
+# round of repair on the route that it needs aims this much (ps) further past
+# the ECO's setup margin, for at most this many rounds.
+set eco_route_setup_floor 2
+set eco_route_setup_step 10
+set eco_route_setup_rounds 3
 
 # The ECO's route holds every released wire, save signal wires up to this
 # layer over a pin of a new cell, which the router may move to reach the pin.

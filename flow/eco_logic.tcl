@@ -847,6 +847,45 @@ foreach inst [$block getInsts] {
 }
 
 
+# SETUP ON THE ROUTE
+# Repair between routes reads placement estimates on the nets that it changes,
+# and the route can leave them a few picoseconds slower. While the slow
+# corner's worst setup slack on the routed extraction is under the floor, the
+# new logic is repaired again with a larger margin, by sizes and thresholds
+# only, since a buffer or a clone is a new cell and a new wire; hold and slew
+# limits are mended, and the changes are routed again. The stage fails if the
+# last round leaves setup under the floor.
+if {"SS" ni $corners} {
+  error "the slow corner SS is not loaded, so setup on the route cannot be read"
+}
+set setup_round 0
+while {[set setup_wns [worst_slack -max -corner SS]] < $eco_route_setup_floor} {
+  puts $report [format "setup on the route, round %d: SS setup wns %.1f ps, under the floor of %s ps" \
+    $setup_round $setup_wns $eco_route_setup_floor]
+  incr setup_round
+  if {$setup_round > $eco_route_setup_rounds} {
+    close $report
+    error [format "SS setup wns %.1f ps on the route after %d rounds, under the floor of %s ps" \
+      $setup_wns $eco_route_setup_rounds $eco_route_setup_floor]
+  }
+  hold_released 1
+  global_route -start_incremental
+  repair_timing -setup -setup_margin [expr {$eco_setup_margin + $setup_round * $eco_route_setup_step}] \
+    -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+  repair_design
+  hold_released 0
+  route_changes
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/routed.spef
+  foreach corner $corners {
+    read_spef -corner $corner $stage_dir/routed.spef
+  }
+  read_spef -name routed $stage_dir/routed.spef
+}
+puts $report [format "setup on the route after %d rounds: SS setup wns %.1f ps" $setup_round $setup_wns]
+
+
 # ANTENNAS
 check_antennas -report_file $stage_dir/antenna.rpt
 
