@@ -305,7 +305,7 @@ configuration. The table keeps the cases found and what covers each.
 Cases found by the ECO's runs
 -----------------------------
 
-Runs r13 and r14 found three more cases, each with its fix in the ECO's
+Runs r13 and r14 found four more cases, each with its fix in the ECO's
 stage and the check that covers it.
 
 .. list-table::
@@ -343,6 +343,16 @@ stage and the check that covers it.
      - Slew and load limits are repaired again after hold repair and read
        on the route, with one more repair and route on a miss.
      - ``electrical`` of the ECO's sign-off (run r14).
+   * - F4
+     - The ECO stage's setup repair on the route ended at -2.4 ps at SS on
+       its own extraction without failing, and the flat timing of the ECO's
+       top failed at -2.1 ps on a new read path (run r14).
+     - medium
+     - Setup on the route: while setup at SS on the routed extraction is
+       under 2 ps, the new logic is sized again with a margin 10 ps wider
+       and routed again, three rounds at most, else the stage fails.
+     - ``make eco-flat-timing`` (run r15); the stage's own floor, seen to
+       fail at a floor of 5 ps in a trial.
 
 Variants of the summary
 -----------------------
@@ -353,4 +363,8 @@ one more case like E9. No legal input sets the buffer overflow bit of
 ``CARRIER_STATUS`` [4], because the hypothesis buffer asserts that a metric
 word is never pushed without room. A summary that counted that bit would
 pass every run. The variant is listed as an expected survivor with its
-reason, and the RTL is unchanged.
+reason, and the RTL is unchanged. Two more variants survive and are listed:
+the lane command error dropped (E9), and the summary taken through one more
+core register. The lag shows only in a read whose sampling edge follows an
+error's change by one core cycle. No port shows that edge, and the bench
+may not reach inside the design to check the word there.

@@ -222,13 +222,16 @@ Open:
   stopped as the ECO's sign-off began and the rest of the script ran at
   d8a137f in the same build (the two differ only in the ECO's route). A
   single `make signoff` at d8a137f or later has not been run.
-- The new register's logic was tested with ten hand variants of it; two
-  pass the bench. The lane command error (`LANE_STATUS` [7]) has no bus
-  command that raises it, so its term of the summary is untested (design
-  review E9), and a summary that lags the status bits by one core cycle
-  shows only for an error that changes within that cycle of the read. The
-  sign-off command's mutant draws took no mutant on the new lines, and the
-  variants are not repeated by a committed script.
+- The new register's logic is tested by ten variants of it (`make
+  eco-variants`, `tests/cases/eco_variants`, run in CI): seven fail the
+  patched bench and three pass, listed with their reasons. No bus command
+  raises the lane command error (`LANE_STATUS` [7], design review E9), and
+  no legal input sets a carrier's buffer overflow bit (`CARRIER_STATUS`
+  [4]), so those two rules of the summary are untested. A summary that lags
+  the status bits by one core cycle shows only in a read whose sampling edge
+  follows an error's change by one cycle. No port shows that edge, and the
+  sign-off bench may not reach inside the design. The sign-off command's
+  mutant draws took no mutant on the new lines.
 - With `--seed 3`, the top's mutants check on the patched sources catches
   25 of 30 drawn over all modules, under its bar of 26 (the default seed
   catches 30 of 30 and 19 of 20). Its survivors lie outside the change: the
@@ -288,6 +291,7 @@ Other useful targets:
     make handoff                     # the views for chip integration (release 1.2), in build/handoff
     make eco                         # the revision 2 ECO on the released top, to GDS and views
     make eco-equivalence eco-flat-timing eco-clock-report eco-targets eco-floorplan
+    make eco-variants                # variants of the new summary logic against the patched bench
     make lane-final top-final        # both levels to GDS
     make clock-report flat-timing targets cell-account
     make -f tools/bench.mk bench-verilator bench-sim
