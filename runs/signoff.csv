@@ -42,19 +42,19 @@ bms_top_eco,bench_hypotheses,12
 bms_top_eco,bench_sweep_cycles,22016
 bms_top_eco,bench_sweep_latency_cycles,22044
 bms_top_eco,bench_sweep_passes,86
-bms_top_eco,cell_area_um2,6654.66
+bms_top_eco,cell_area_um2,6655.03
 bms_top_eco,core_area_um2,56765.2
 bms_top_eco,die_area_um2,132751
 bms_top_eco,excepted_endpoints,16
 bms_top_eco,exceptions,7
-bms_top_eco,hold_slack_ns,0.003608
+bms_top_eco,hold_slack_ns,0.003619
 bms_top_eco,max_delays_ns,0.8138
 bms_top_eco,period_ns,0.8138
 bms_top_eco,power_mw,198.426
-bms_top_eco,setup_slack_ns,0.013649
+bms_top_eco,setup_slack_ns,0.013043
 bms_top_eco,sweep_cycles_per_pass,256
 bms_top_eco,sweep_hypotheses,1032
 bms_top_eco,sweep_spare_hypotheses,1020
 bms_top_eco,synth_cells,31028
 bms_top_eco,timed_endpoints,45849
-bms_top_eco,wire_length_um,645414
+bms_top_eco,wire_length_um,645486
