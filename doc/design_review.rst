@@ -351,8 +351,8 @@ stage and the check that covers it.
      - Setup on the route: while setup at SS on the routed extraction is
        under 2 ps, the new logic is sized again with a margin 10 ps wider
        and routed again, three rounds at most, else the stage fails.
-     - ``make eco-flat-timing`` (run r15); the stage's own floor, seen to
-       fail at a floor of 5 ps in a trial.
+     - ``make eco-flat-timing`` (run r16: +4.2 ps at SS); the stage's own
+       floor, seen to fail at a floor of 5 ps in a trial.
 
 Variants of the summary
 -----------------------

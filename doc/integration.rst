@@ -12,7 +12,7 @@ sign-off in both modes (see Hand-off views). The ports, registers and reset
 behaviour are specified in the interface document (Olallie-BMS interface).
 
 Release 1.2 changes the top by a functional ECO on its routed layout (run
-r14): the register map's revision 2 adds ``ERROR_SUMMARY`` and reads ``ID``
+r16): the register map's revision 2 adds ``ERROR_SUMMARY`` and reads ``ID``
 as 0x424D5302. Pins, outline, macro places, placement of every released
 cell, the clock tree and its wiring are those of release 1.1, and so is the
 wiring of every released net that the ECO did not route again, so every
@@ -568,10 +568,12 @@ flat view with the lanes as netlists is printed beside the project's flat
 timing.
 The constraints that each session read back must equal, line for line, those
 resolved with the helper, and in run r12 they did in all eight sessions.
-For release 1.2 the comparison passed in run r13 (0.0 ps in both modes at SS
-and FF); in run r14 it did not run, since it reads the project's flat timing
-of the ECO's top, which failed there (setup at SS -2.1 ps on the router's
-extraction).
+For release 1.2 the comparison passed in run r16, the run that signed the
+release off: in both modes at SS and FF the top view's worst setup and hold
+slacks equal sign-off's to 0.0 ps (func setup 13.0 ps at SS, hold 3.6 ps at
+FF), and the flat view reads func setup 4.2 ps at SS and hold 5.2 ps at FF.
+(In run r14 it did not run, since it reads the project's flat timing of the
+ECO's top, which failed there at -2.1 ps.)
 
 Clock gates in shift mode. The kit's sequential Liberty splits the falling
 arc from ``CLK`` to ``GCLK`` of every ICG cell in two, one under the condition

@@ -40,38 +40,38 @@ the nets changed since the last, every other routed net is held as fixed
 wiring (clock nets always), new wires keep a track off clock wires from M4
 up, the clock path of the worst clock slew is shielded from M3 up, and the
 38 hold ends that release 1.1 met most narrowly get a delay cell each (hold
-guard). 41,347 released nets keep their wiring byte for byte (`make
-eco-wires`), no clock net moves, and no released cell moves.
+guard). Its flat timing on the router's extraction failed by 2.1 ps on a new
+read path, since the held wires lead the new nets round them. From d481a81
+the ECO stage ends only on met setup: while setup at SS on its routed
+extraction is under 2 ps, the new logic is repaired again by sizes and
+thresholds with a wider margin and routed again (three rounds at most, else
+the stage fails). One round takes it from -2.4 to +3.7 ps.
 
-r14 ran from a clean clone: `make signoff` at 3cf912b built both levels,
-checked release 1.1's DEFs against their SHA-256 and signed off the lane
-and the top; it was stopped as the ECO's sign-off began, and the rest of
-the script ran in the same build at d8a137f, whose only change is the
-shielded clock path, since trials had shown the 3cf912b route 2 fs over
-the clock slew goal. **All three sign-offs pass:**
+Run r16 (`runs/r16_eco_setup_on_route.rst`) is one unbroken `make signoff`
+from a clean clone at 2da2187: it rebuilt release 1.1, checked its final
+DEFs against their SHA-256 (both unchanged), ran the ECO, the three
+sign-offs, every project check of both tops and the hand-off of release
+1.2, 22 of 22 steps in 2 h 1 min. **All three sign-offs pass:**
 
     SIGNOFF PASS bms_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS bms_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS bms_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The ECO's goals hold it to release 1.1's figures: hold at FF 3.608 ps
+The ECO's goals hold it to release 1.1's figures: hold at FF 3.619 ps
 against 2.471, clock slew at TT 59.111 ps against 59.121 (both on the same
-pins as in release 1.1), setup met (+13.6 ps at SS against +16.0), no
-released cell moved, 1,079 cells added and 276 removed. One project check fails on
-the ECO's top: flat timing on the router's extraction reads setup at SS
--2.1 ps on one new read path (`u_regs.read_word[13]` to
-`u_regs.core_read_data[1]`), where sign-off reads the top +13.6 ps; the ECO
-stage's own repair left -2.4 ps there (see Open). The hand-off's timing
-comparison reads that flat timing and did not run either. The other project
-checks of the run pass on the ECO's top: equivalence to the patched RTL with
-every point decided, the clock report, targets, floorplan, the held wires,
-the scan shift through its 36 chains.
-**Release 1.2 is d8a137f, signed off by the sign-off command in run r14**,
-with that project check open.
+pins as in release 1.1), setup met (+13.0 ps at SS against +16.0), no
+released cell moved, 1,079 cells added and 276 removed. The project's
+checks pass on the ECO's top: flat timing with the eight lanes (func setup
++4.2 ps at SS, hold +5.2 ps at FF; shift hold +7.6 ps at SS and +4.5 ps at
+FF), equivalence to the patched RTL with every point decided, the clock
+report, targets, floorplan, the held wires (41,338 released nets as routed,
+no clock net moved), the scan shift through its 36 chains, and the
+hand-off's comparison of its stand-alone constraints with sign-off.
+**Release 1.2 is 2da2187, signed off by the sign-off command in run r16.**
 
-![Routed top of release 1.2, run r14](doc/images/bms_top_eco_routed.png)
+![Routed top of release 1.2, run r16](doc/images/bms_top_eco_routed.png)
 
-The routed top of release 1.2 (the ECO's top, run r14, `make eco-picture`):
+The routed top of release 1.2 (the ECO's top, run r16, `make eco-picture`):
 the layout of release 1.1 with the ECO's 1,079 cells in free sites of the
 spine.
 
@@ -111,30 +111,31 @@ causes fixed in the flow since (`runs/r11_closing_run.rst`).
 
 ## Targets and results
 
-Release 1.1's figures come from run r12 (run r14 rebuilt it and its two
-sign-offs read the same figures) and release 1.2's from run r14, whose lane
-is that of release 1.1.
+Release 1.1's figures come from run r12 (runs r14 and r16 rebuilt it and
+its two sign-offs read the same figures) and release 1.2's from run r16,
+whose lane is that of release 1.1. The clock reports of release 1.2 are
+`runs/clock_report_r16.txt`.
 
 | target | specification | release 1.1 | release 1.2 | source |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | +13.6 ps at sign-off; -2.1 ps flat (fails, see Open) | r12, r14 |
-| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | +3.6 (3.608) ps at sign-off; +5.2 ps flat | r12, r14 |
-| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | +13.9 ps (SS), +3.6 ps (FF) at sign-off; flat +6.2 ps (SS), +4.0 ps (FF) | r12, r14 |
-| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | the same | bench `workload`, r12, r14 |
+| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | +13.0 ps at sign-off; +4.2 ps flat | r12, r16 |
+| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | +3.6 (3.619) ps at sign-off; +5.2 ps flat | r12, r16 |
+| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | +14.3 ps (SS), +3.6 ps (FF) at sign-off; flat +7.6 ps (SS), +4.5 ps (FF) | r12, r16 |
+| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | the same | bench `workload`, r12, r16 |
 | hypotheses per pass | 12 to 24, 16 planned | 12; the bench also passes `noise_sweep` at 24 | the same | bench `workload`, `noise-sweep` |
-| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | the same | bench `workload`, r12, r14 |
+| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | the same | bench `workload`, r12, r16 |
 | placed cells | about 210,000 | 283,042 (8 x 30,421 + 39,674, taps and fill apart): missed, corrected plan 284,000 | 283,845 (8 x 30,421 + 40,477): missed | `make targets`, `make eco-targets` |
 | lane cells | about 24,000 | 28,114 synthesized, 30,421 placed; corrected plan 30,500 | the same | r12 |
-| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | 31,028 synthesized, 40,477 placed | r12, r14 |
-| SLVT share | 28% at most | lane 13.4%, top 10.1%, all cells 12.9% | the same to 0.1% | `make targets`, `make eco-targets` |
+| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | 31,028 synthesized, 40,477 placed | r12, r16 |
+| SLVT share | 28% at most | lane 13.4%, top 10.1%, all cells 12.9% | the same | `make targets`, `make eco-targets` |
 | lane utilization, aspect | 58%, 1.5:1 | 59.5% placed (60.7% routed), 105.408 x 71.280 um (1.48:1 on the grid) | the same | r12 |
-| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | the same (kept by the frozen layout) | r12, r14 |
+| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | the same (kept by the frozen layout) | r12, r16 |
 | die area at RTL freeze | lane 7,514 um2, top 132,751 um2 at most | 7,513.5 and 132,750.6 um2 | the same | sign-off goals |
-| clk_core insertion at SS | 600 ps | 450.4 ps | 450.7 ps | clock reports |
+| clk_core insertion at SS | 600 ps | 450.4 ps | 450.5 ps | clock reports |
 | divided clock insertion at SS | 715 ps | clk_div2 459.3 ps, clk_div4 435.3 ps | 459.3 ps, 435.1 ps | clock reports |
-| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | 386.8 to 423.8 ps (T = 405.3 ps) | clock reports |
+| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | 386.7 to 423.8 ps (T = 405.2 ps) | clock reports |
 | skew within a clock at SS | 100 ps | core 30.2, div2 49.1 (RE branch included), div4 15.3 ps | 30.4, 49.1, 15.4 ps | clock reports |
-| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | at most 36.3 ps (SS), 38.8 ps (FF) | clock reports |
+| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | at most 36.4 ps (SS), 38.7 ps (FF) | clock reports |
 | clk_div2 at the RE capture flops, SS | 360 to 420 ps | 374.7 to 379.5 ps | 374.7 to 379.5 ps | clock reports |
 | clock slew at TT | 60 ps | top 59.1 ps, lane 32.2 ps | top 59.111 ps | sign-off `clocks` |
 | static IR drop | 2.5% top, 0.5% lane | top 1.34%, lane 0.23% | top 1.34% | sign-off `ir` |
@@ -148,7 +149,7 @@ include SRAM paths are estimates.
 ## What is closed and what is open
 
 The figures of this section come from run r12 (commit ef6b8db) for release
-1.1 and from run r14 (d8a137f, in the build of a clean clone of 3cf912b) for
+1.1 and from run r16 (2da2187, one `make signoff` from a clean clone) for
 release 1.2, the revision 2 ECO.
 
 Closed:
@@ -184,7 +185,7 @@ Closed:
   corrected sequential libraries. The constraints are timed afresh without
   the sign-off command's helper, in a session whose file trace shows it
   reads nothing else, and give sign-off's slack exactly in both modes at SS
-  and FF (r12 for release 1.1; r14 for release 1.2, whose top is the ECO's).
+  and FF (r12 for release 1.1; r16 for release 1.2, whose top is the ECO's).
 - The sequential libraries' clock gates: the kit's ICG cells carry a
   falling clock arc under a condition that a stock timer does not decide
   with `scan_en` held at 1, so the registers behind the gates went untimed
@@ -192,36 +193,26 @@ Closed:
   with that one condition removed (`scripts/icg_liberty.py`), as the sign-off
   command does.
 - Both levels end in SIGNOFF PASS in one `make signoff` from a clean clone
-  (run r12, release 1.1).
+  (run r12, release 1.1), and both levels and the ECO's top in one such run
+  with every project check passing (run r16, release 1.2).
 - Revision 2 of the register map as a functional ECO on the routed top
   (`eco/`, `mk/eco.mk`, `flow/eco_logic.tcl`, `signoff/bms_top_eco.toml`):
   the patched bench passes its twelve runs, `error_summary` among them; the
   ECO's netlist is equal to the patched RTL with every point decided; its
-  own checks pass in r14 (clock report, targets, floorplan, held wires,
-  scan shift through the 36 chains) except its flat timing and the
-  hand-off's comparison that reads it (see Open); the release's final DEFs
-  keep their SHA-256.
-  The ECO's route holds release 1.1's wiring (41,347 released nets as they
-  were routed, no clock net moved; `make eco-wires`), and a hold guard and a
-  shielded clock path keep the release's thinnest hold and clock slew.
-  All three sign-offs end in SIGNOFF PASS in run r14 (release 1.2).
+  own checks pass in r16 (flat timing with the eight lanes, clock report,
+  targets, floorplan, held wires, scan shift through the 36 chains, the
+  hand-off's comparison); the release's final DEFs keep their SHA-256.
+  The ECO's route holds release 1.1's wiring (41,338 released nets as they
+  were routed, no clock net moved; `make eco-wires`), a hold guard and a
+  shielded clock path keep the release's thinnest hold and clock slew, and
+  the stage ends only on met setup on its own routed extraction (+3.7 ps
+  after one round of repair on the route, from -2.4).
+  All three sign-offs end in SIGNOFF PASS in run r16 (release 1.2).
 - The layout pictures carry no date or time, so a run that draws the same
   layout leaves them unchanged.
 
 Open:
 
-- The project's flat timing of the ECO's top, on the router's extraction,
-  fails setup at SS by 2.1 ps on one new path of the read data
-  (`u_regs.read_word[13]` to `u_regs.core_read_data[1]`, clk_div2 to
-  clk_core); sign-off reads the whole top +13.6 ps. The routes that hold the
-  released wires lead the new nets round them, and the ECO stage's setup
-  repair on the route ended at -2.4 ps on its own extraction without
-  failing. The fix is a repair that ends only on a met setup, then a new
-  run.
-- Run r14 is not one unbroken `make signoff`: the clean run at 3cf912b was
-  stopped as the ECO's sign-off began and the rest of the script ran at
-  d8a137f in the same build (the two differ only in the ECO's route). A
-  single `make signoff` at d8a137f or later has not been run.
 - The new register's logic is tested by ten variants of it (`make
   eco-variants`, `tests/cases/eco_variants`, run in CI): seven fail the
   patched bench and three pass, listed with their reasons. No bus command
@@ -266,9 +257,9 @@ Open:
   shielded clock path and a hold guard on a list taken from release 1.1's
   sign-off (`eco/release_thin_hold.txt`); a later change to the release
   would need that list written again (`make eco-thin-hold`).
-- The ECO stage's own extraction reads setup at SS -2.4 ps on release 1.2's
-  top, where sign-off reads +13.6 ps, so its repairs aim on pessimistic
-  figures there.
+- The ECO stage's own extraction reads setup at SS +3.7 ps on release 1.2's
+  top, where sign-off reads +13.0 ps, so its repairs aim on pessimistic
+  figures there; the stage's floor of 2 ps is set on its own figure.
 
 ## Tools
 
