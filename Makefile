@@ -15,9 +15,31 @@ export FLOW_CHECKS ?= fatal
 .DELETE_ON_ERROR:
 all: top-place
 
+# DERIVATIVE
+# VARIANT=h16 builds the derivative at 16 hypotheses per pass in build/h16, from the revision 2
+# sources with the generated package (mk/derivative.mk), with the same constraints and flow
+# scripts; flow/h16 holds the settings in which its layout differs from the release's.
+VARIANT ?=
+ifneq ($(filter-out h16,$(VARIANT)),)
+$(error VARIANT is empty for the release, or h16 for the derivative, not $(VARIANT))
+endif
+ifeq ($(VARIANT),h16)
+override BUILD := build/h16
+SOURCE_DIR := build/h16/src/
+SOURCES_READY := build/h16/src/applied
+export FLOW_VARIANT_DIR := $(CURDIR)/flow/h16
+else
+SOURCE_DIR :=
+SOURCES_READY :=
+endif
+# The settings of a level: the release's, then the variant's, which may only add to them.
+CFG_bms_lane := flow/bms_lane.cfg.tcl $(if $(VARIANT),flow/$(VARIANT)/bms_lane.cfg.tcl)
+CFG_bms_top := flow/bms_top.cfg.tcl $(if $(VARIANT),flow/$(VARIANT)/bms_top.cfg.tcl)
+
 # SOURCES
 RTL_PACKAGE := rtl/bms_pkg.sv
-RTL_ALL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_NAMES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_ALL := $(addprefix $(SOURCE_DIR),$(RTL_NAMES))
 RTL_bms_lane ?= $(RTL_ALL)
 RTL_bms_top ?= $(RTL_ALL)
 SDC_bms_lane ?= constraints/bms_lane.func.sdc
@@ -56,7 +78,7 @@ icg-liberty: $(ICG_LIBS)
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a new date alone. A layout stage hashes
 # only the sections of the settings that it reads.
-SECTION_FILTER := /^\# [A-Z][A-Z ]*$$/ { keep = index(sections, "|" substr($$0, 3) "|") > 0 } keep
+SECTION_FILTER := FNR == 1 { keep = 0 } /^\# [A-Z][A-Z ]*$$/ { keep = index(sections, "|" substr($$0, 3) "|") > 0 } keep
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -66,14 +88,14 @@ define content_stamp
 endef
 
 # SYNTHESIS
-$(BUILD)/bms_lane/synth/inputs.sha: FORCE
+$(BUILD)/bms_lane/synth/inputs.sha: $(SOURCES_READY) FORCE
 	$(call content_stamp,$(RTL_bms_lane) $(SDC_bms_lane) tools/synth.tcl,$(call SYNTH_SETTINGS,bms_lane))
 
 $(BUILD)/bms_lane/synth/bms_lane.v: $(BUILD)/bms_lane/synth/inputs.sha
 	$(call synthesize,bms_lane,$(RTL_bms_lane),$(SDC_bms_lane),,,)
 	$(call write_reference,bms_lane,$(RTL_bms_lane),,scan_out)
 
-$(BUILD)/bms_top/synth/inputs.sha: FORCE
+$(BUILD)/bms_top/synth/inputs.sha: $(SOURCES_READY) FORCE
 	$(call content_stamp,$(RTL_bms_top) $(SDC_bms_top) tools/synth.tcl $(MACRO_LIBS),$(call SYNTH_SETTINGS,bms_top))
 
 $(BUILD)/bms_top/synth/bms_top.v: $(BUILD)/bms_top/synth/inputs.sha
@@ -85,7 +107,7 @@ $(BUILD)/bms_top/synth/bms_top.v: $(BUILD)/bms_top/synth/inputs.sha
 # $(6) its environment
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(VIEWS_$(1)) $(ICG_LIBS) FORCE
-	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(ICG_LIBS) $(SDC_$(1)) flow/open.tcl $(FLOW_TOOL_SETTINGS) $(4),$$(LAYOUT_SETTINGS) $(6),flow/$(1).cfg.tcl,$(5))
+	$$(call content_stamp,$(3) $(VIEWS_$(1)) $(ICG_LIBS) $(SDC_$(1)) flow/open.tcl $(FLOW_TOOL_SETTINGS) $(4),$$(LAYOUT_SETTINGS) $(6),$(CFG_$(1)),$(5))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(BUILD)/$(1)/$(2) FLOW_INPUT=$(3) FLOW_SDC=$(SDC_$(1)) $(6) \
@@ -167,7 +189,7 @@ $(foreach level,bms_lane bms_top,$(eval $(call final_layout,$(level))))
 # Written from the routed lane, one corner per session, from the constraints
 # without their driving cells.
 $(BUILD)/bms_lane/final/views.sha: $(BUILD)/bms_lane/final/bms_lane.odb $(ICG_LIBS) FORCE
-	$(call content_stamp,$(BUILD)/bms_lane/final/bms_lane.odb $(ICG_LIBS) $(SDC_bms_lane) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_lane.cfg.tcl,ROUTING)
+	$(call content_stamp,$(BUILD)/bms_lane/final/bms_lane.odb $(ICG_LIBS) $(SDC_bms_lane) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),$(CFG_bms_lane),ROUTING)
 
 $(BUILD)/bms_lane/final/bms_lane.views.sdc: $(BUILD)/bms_lane/final/views.sha
 	grep -v set_driving_cell $(SDC_bms_lane) > $@
@@ -188,7 +210,7 @@ TOP_VIEWS := $(BUILD)/bms_top/final/bms_top.lef $(foreach corner,$(LANE_CORNERS)
 LANE_ALL_VIEWS := $(BUILD)/bms_lane/final/bms_lane.lef $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).lib)
 
 $(BUILD)/bms_top/final/views.sha: $(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(ICG_LIBS) FORCE
-	$(call content_stamp,$(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(ICG_LIBS) $(SDC_bms_top) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),flow/bms_top.cfg.tcl,ROUTING)
+	$(call content_stamp,$(BUILD)/bms_top/final/bms_top.odb $(LANE_ALL_VIEWS) $(ICG_LIBS) $(SDC_bms_top) flow/open.tcl $(FLOW_TOOL_SETTINGS) flow/abstract.tcl,$(LAYOUT_SETTINGS),$(CFG_bms_top),ROUTING)
 
 $(BUILD)/bms_top/final/bms_top.views.sdc: $(BUILD)/bms_top/final/views.sha
 	grep -v set_driving_cell $(SDC_bms_top) > $@
@@ -248,9 +270,10 @@ $(foreach level,bms_lane bms_top,$(eval $(call shift_report,$(level))))
 
 # CHECKS
 define floorplan_check
-$(BUILD)/$(1)/place/floorplan_check.txt: $(BUILD)/$(1)/place/$(1).odb scripts/check_floorplan.py flow/$(1).cfg.tcl
-	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place/$(1).def --settings flow/$(1).cfg.tcl \
-	  --platform $(PLATFORM_DIR) $(VIEWS_$(1)) > $$@.next || { cat $$@.next; false; }
+$(BUILD)/$(1)/place/floorplan_check.txt: $(BUILD)/$(1)/place/$(1).odb scripts/check_floorplan.py $(CFG_$(1))
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place/$(1).def $(addprefix --settings ,$(CFG_$(1))) \
+	  $(if $(VARIANT),--limits signoff/$(1)_$(VARIANT).limits.toml) --platform $(PLATFORM_DIR) $(VIEWS_$(1)) \
+	  > $$@.next || { cat $$@.next; false; }
 	mv $$@.next $$@
 endef
 $(foreach level,bms_lane bms_top,$(eval $(call floorplan_check,$(level))))
@@ -343,6 +366,7 @@ signoff:
 
 include mk/pictures.mk
 include mk/eco.mk
+include mk/derivative.mk
 include tools/eco_variants.mk
 
 # OWN TIMING CHECKS

@@ -3,6 +3,10 @@ set platform $::env(PLATFORM_DIR)
 set stage_dir $::env(FLOW_STAGE_DIR)
 set_thread_count $::env(FLOW_THREADS)
 source $::env(FLOW_DIR)/$level.cfg.tcl
+# A derivative's settings follow the release's.
+if {[info exists ::env(FLOW_VARIANT_DIR)]} {
+  source $::env(FLOW_VARIANT_DIR)/$level.cfg.tcl
+}
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef

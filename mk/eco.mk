@@ -6,7 +6,7 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/rev2.patch
 ECO_COPIED := rtl tb model tests designs
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_ALL))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_NAMES))
 ECO_START := $(BUILD)/bms_top/final/bms_top.odb
 
 # PATCHED SOURCES

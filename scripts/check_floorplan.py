@@ -15,9 +15,9 @@ LOCKUP = re.compile(r"^DLLx\d")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 
 
-def read_settings(path):
-    """Variables of a cfg.tcl file, as Tcl itself sets them."""
-    dump = (f"source {{{Path(path).resolve()}}}\n"
+def read_settings(paths):
+    """Variables of cfg.tcl files sourced in turn, as Tcl itself sets them."""
+    dump = ("".join(f"source {{{Path(path).resolve()}}}\n" for path in paths) +
             "foreach name [lsort [info vars]] {\n"
             "  if {[array exists $name] || $name in {argv argv0 argc env tcl_interactive}} continue\n"
             "  puts [list $name [string map {\\n { }} [set $name]]]\n"
@@ -376,13 +376,14 @@ def check_layers(check, settings):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="a cfg.tcl file; a derivative's settings follow the release's")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--limits", help="locked limits; default signoff/LEVEL.limits.toml")
     parser.add_argument("views", nargs="*", help="LEF files of macros")
     args = parser.parse_args()
 
-    level = Path(args.settings).name.split(".")[0]
+    level = Path(args.settings[0]).name.split(".")[0]
     settings = read_settings(args.settings)
     limits = tomllib.loads(Path(args.limits or f"signoff/{level}.limits.toml").read_text())
     settings["limit_top_layer"] = limits["routing"]["top_layer"]

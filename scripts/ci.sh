@@ -45,6 +45,12 @@ step eco_scripts python3 -m pytest -q -p no:cacheprovider tests/test_def_nets.py
 step eco_variants make eco-variants
 step eco_function signoff run signoff/bms_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_eco_function
 
+# DERIVATIVE AT 16 HYPOTHESES: GENERATED PACKAGE, VECTORS, BENCH
+step h16_package python3 -m pytest -q -p no:cacheprovider tests/test_derivative_package.py
+step h16_sources make h16-sources h16-vectors
+step h16_function signoff run signoff/bms_top_h16.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_h16_function
+step h16_lane_function signoff run signoff/bms_lane_h16.toml --only lock,design,bench -j 8 --out build/ci/signoff_h16_lane_function
+
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE
 step lane_flow make ci-flow
 

@@ -39,12 +39,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-[[macro]]
-name = "bms_lane"
-lef = "build/bms_lane/final/bms_lane.lef"
-gds = "build/bms_lane/final/bms_lane.gds"
-lib = { slow = "build/bms_lane/final/bms_lane_SS.lib", typical = "build/bms_lane/final/bms_lane_TT.lib", fast = "build/bms_lane/final/bms_lane_FF.lib" }
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

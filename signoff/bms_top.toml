@@ -1,4 +1,4 @@
-include = ["signoff/bms_top.limits.toml", "signoff/bms_top.common.toml"]
+include = ["signoff/bms_top.limits.toml", "signoff/bms_top.common.toml", "signoff/bms_top.lane.toml"]
 design = "designs/bms_top.json"
 patience = 3
 

@@ -1,4 +1,5 @@
-include = ["signoff/bms_top.limits.toml", "signoff/bms_top.common.toml", "signoff/bms_top_eco.frozen.toml"]
+include = ["signoff/bms_top.limits.toml", "signoff/bms_top.common.toml", "signoff/bms_top.lane.toml",
+           "signoff/bms_top_eco.frozen.toml"]
 name = "bms_top_eco"
 design = "build/eco/bms_top_eco.json"
 patience = 3
