@@ -87,6 +87,43 @@ foreach held $held_pins {
 }
 puts "macro clock pins: [llength $held_pins] joined to the register tree"
 
+# MACRO LEAVES
+# An SRAM whose clock pin lies far from every register leaf is driven by a leaf buffer of its own
+# beside the pin, on the net that feeds its leaf, since the long leaf wire raised its clock slew
+# to 59.9 ps at TT against the 60 ps bar.
+if {[info exists clock_macro_reach]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set own_leaves 0
+  foreach held $held_pins {
+    set iterm [lindex $held 0]
+    set leaf_net [$iterm getNet]
+    set leaf_driver ""
+    foreach net_iterm [$leaf_net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set leaf_driver [$net_iterm getInst]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$leaf_driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_macro_reach * $dbu} {
+      continue
+    }
+    set feed_net [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] "clkbuf_macro_$own_leaves"]
+    set net [odb::dbNet_create $block "clknet_macro_$own_leaves"]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "macro leaf: %s, %.1f um from its leaf driver, has a leaf buffer of its own" [[$iterm getInst] getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+    incr own_leaves
+  }
+}
+
 # PORT REFERENCES
 # The port delays move to the mean clock arrival of the new tree.
 set ::clock_tree_built 1

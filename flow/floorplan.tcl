@@ -59,6 +59,11 @@ if {$lane_master ne ""} {
   set spine_top [expr {$lane_height + $spine_height}]
   set core_box [list $margin_left [expr {$spine_bottom + $margin_bottom}] \
     [expr {$die_width - $margin_right}] [expr {$spine_top - $margin_top}]]
+} elseif {[info exists fixed_outline]} {
+  # A frozen outline stays put when synthesis changes.
+  lassign $fixed_outline die_width die_height
+  set core_box [list $margin_left $margin_bottom \
+    [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]]
 } else {
   set core_area [expr {$cell_area / $core_utilization}]
   set core_width [expr {sqrt($core_aspect * $core_area)}]

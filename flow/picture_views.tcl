@@ -85,6 +85,20 @@ if {$picture eq "spine"} {
 gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
   if {$picture in {lane top}} {
+    # Cells named in a list (an ECO's added cells) are drawn in a colour of their own.
+    if {[info exists ::env(FLOW_HIGHLIGHT)]} {
+      set names [split [string trim [read [open $::env(FLOW_HIGHLIGHT)]]] "\n"]
+      if {![llength $names]} {
+        error "no cell listed in $::env(FLOW_HIGHLIGHT)"
+      }
+      foreach name $names {
+        if {[$block findInst $name] eq "NULL"} {
+          error "listed cell $name is not in the layout"
+        }
+        select -type Inst -name $name -highlight 2
+      }
+      puts "highlighted [llength $names] listed cells"
+    }
     save_image -width $image_width $image
   } else {
     # Signal and supply wires would cover the SRAMs, so only clock nets are drawn.

@@ -322,6 +322,49 @@ foreach pin [all_registers -clock_pins] {
 }
 check_window "re capture" "clk_div2, [llength $re_capture] flops" $re_capture {*}$re_capture_window
 
+# RE HAND-OFF
+# The RE capture flops hand each beat to the router's clk_div2 stage, which hands it to the router's
+# first clk_core stage. Each step is held to the skew limit in the clock tree alone, as the largest
+# arrival difference between any flop of one stage and any of the next. A stage is followed through
+# D pins alone, since the scan inputs stay timed in this mode and chain the capture flops together.
+proc stage_after {launch clock} {
+  set cells {}
+  foreach path [find_timing_paths -from $launch -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint] {
+    set endpoint [get_property $path endpoint]
+    if {![string match */D [get_full_name $endpoint]]} {
+      continue
+    }
+    set instance [instance_of $endpoint]
+    if {$instance ne "" && [dict exists $::sink_clock $instance] && [dict get $::sink_clock $instance] eq $clock} {
+      lappend cells $instance
+    }
+  }
+  lsort -unique $cells
+}
+
+proc stage_arrivals {cells} {
+  lmap instance $cells { dict get $::sink_arrival $instance }
+}
+
+set capture_cells [lsort -unique [lmap pin [all_registers -clock_pins] {
+  set instance [get_full_name [get_cells -of_objects $pin]]
+  if {![string match u_re_capture.* $instance]} continue
+  set instance
+}]]
+set div2_stage {}
+set core_stage {}
+if {[llength $capture_cells]} {
+  set div2_stage [stage_after [get_cells $capture_cells] clk_div2]
+}
+if {[llength $div2_stage]} {
+  set core_stage [stage_after [get_cells $div2_stage] clk_core]
+}
+check_max "re hand-off" "capture flops to clk_div2 stage, [llength $capture_cells] to [llength $div2_stage] flops" \
+  [pair_skew [stage_arrivals $capture_cells] [stage_arrivals $div2_stage]] $skew_limit
+check_max "re hand-off" "clk_div2 stage to first clk_core stage, [llength $div2_stage] to [llength $core_stage] flops" \
+  [pair_skew [stage_arrivals $div2_stage] [stage_arrivals $core_stage]] $skew_limit
+
 # DIVIDERS
 foreach name {div2 div4} {
   set flop [get_cells -quiet "u_clock_reset.u_clock_div.${name}_q\$_DFF_P_"]

@@ -1,5 +1,4 @@
-# Settings of the derivative's lane at 16 hypotheses per pass, read after the
-# release's (flow/bms_lane.cfg.tcl). A setting not named here is the release's.
-
 # FLOORPLAN
-# The outline follows the derivative's synthesis at the release's 58% and 1.5:1.
+# Frozen from the derivative's first synthesis (35,933 cells, 4,929 um2) at the release's 58% and
+# 1.5:1 on the row and site grid, so that the top's die and pins do not follow a later synthesis.
+set fixed_outline {118.800 80.460}

@@ -1,5 +1,14 @@
-# Settings of the derivative's top at 16 hypotheses per pass, read after the
-# release's (flow/bms_top.cfg.tcl). A setting not named here is the release's.
-
 # FLOORPLAN
 # The die follows the derivative's lane outline, as the release's follows its own.
+
+# CLOCK TREE
+# An SRAM clock pin this far (um) from its leaf driver gets a leaf buffer of its own.
+set clock_macro_reach 30.0
+
+# REPAIR
+# Hold is aimed at +5 ps at sign-off, whose extraction read hold about 2.7 ps under the flow's
+# in the release, so repair keeps 4 ps more than the release's.
+set repair_hold_margin 9
+
+# ECO
+set eco_hold_margin 9
