@@ -28,6 +28,12 @@ override BUILD := build/h16
 SOURCE_DIR := build/h16/src/
 SOURCES_READY := build/h16/src/applied
 export FLOW_VARIANT_DIR := $(CURDIR)/flow/h16
+# The derivative's hand-off is its own routed top, timed by its sign-off and its flat timing.
+HANDOFF_TOP_DIR := $(BUILD)/bms_top/final
+HANDOFF_SIGNOFF_NAME := bms_top_h16
+HANDOFF_TIMING_DIR := $(BUILD)/timing
+# Its size is judged under keys of its own, and its lane against the requirements' estimate at 16.
+TARGETS_OPTIONS := --suffix=-h16 --lane-estimate 24000
 else
 SOURCE_DIR :=
 SOURCES_READY :=
@@ -51,6 +57,9 @@ LANE_CORNERS := SS TT FF
 LANE_VIEWS := $(BUILD)/bms_lane/final/bms_lane.lef $(BUILD)/bms_lane/final/bms_lane_SS.lib
 VIEWS_bms_lane :=
 VIEWS_bms_top := $(MACRO_LEFS) $(MACRO_LIBS) $(LANE_VIEWS)
+
+# The sign-off command writes each level's reports here, whichever build it judges.
+SIGNOFF_DIR := build/signoff
 
 # CLOCK GATE LIBRARIES
 # Copies of the kit's sequential libraries whose clock gates pass the clock with scan enable held
@@ -239,11 +248,14 @@ $(foreach corner,$(LANE_CORNERS),$(BUILD)/bms_lane/final/bms_lane_$(corner).spef
 include mk/handoff.mk
 
 # EQUIVALENCE
-$(BUILD)/bms_lane/equivalence/inputs.sha: $(BUILD)/bms_lane/global/bms_lane.odb $(BUILD)/bms_lane/synth/bms_lane.v FORCE
-	$(call content_stamp,$(BUILD)/bms_lane/global/bms_lane.v $(BUILD)/bms_lane/synth/bms_lane_ref.v tools/equivalence_job.yaml,$(EQUIV_VERSION))
+# The lane, from its placed netlist in CI, or from its final one
+LANE_EQUIVALENCE_STAGE ?= global
+LANE_EQUIVALENCE_DIR := $(BUILD)/bms_lane/equivalence$(if $(filter-out global,$(LANE_EQUIVALENCE_STAGE)),_$(LANE_EQUIVALENCE_STAGE))
+$(LANE_EQUIVALENCE_DIR)/inputs.sha: $(BUILD)/bms_lane/$(LANE_EQUIVALENCE_STAGE)/bms_lane.odb $(BUILD)/bms_lane/synth/bms_lane.v FORCE
+	$(call content_stamp,$(BUILD)/bms_lane/$(LANE_EQUIVALENCE_STAGE)/bms_lane.v $(BUILD)/bms_lane/synth/bms_lane_ref.v tools/equivalence_job.yaml,$(EQUIV_VERSION))
 
-$(BUILD)/bms_lane/equivalence/passed: $(BUILD)/bms_lane/equivalence/inputs.sha
-	$(call check_equivalence,bms_lane,$(BUILD)/bms_lane/global/bms_lane.v,$(BUILD)/bms_lane/equivalence/run,'clk_core',scan_out)
+$(LANE_EQUIVALENCE_DIR)/passed: $(LANE_EQUIVALENCE_DIR)/inputs.sha
+	$(call check_equivalence,bms_lane,$(BUILD)/bms_lane/$(LANE_EQUIVALENCE_STAGE)/bms_lane.v,$(LANE_EQUIVALENCE_DIR)/run,'clk_core',scan_out)
 	touch $@
 
 # The top, from its final netlist, or in CI from its placed one
@@ -301,7 +313,7 @@ lane-eco: $(BUILD)/bms_lane/eco/bms_lane.odb
 	cat $(BUILD)/bms_lane/eco/eco.rpt
 lane-final: $(BUILD)/bms_lane/final/bms_lane.gds $(BUILD)/bms_lane/final/bms_lane.png lane-views
 lane-views: $(LANE_VIEWS)
-lane-equivalence: $(BUILD)/bms_lane/equivalence/passed
+lane-equivalence: $(LANE_EQUIVALENCE_DIR)/passed
 .PHONY: top-equivalence
 top-equivalence: $(TOP_EQUIVALENCE_DIR)/passed
 top-synth: $(BUILD)/bms_top/synth/bms_top.v
@@ -338,7 +350,7 @@ targets: lane-final top-final $(BUILD)/bms_lane/place/bms_lane.odb
 	@mkdir -p $(BUILD)/checks
 	@python3 scripts/check_targets.py --platform $(PLATFORM_DIR) --lane-placed $(BUILD)/bms_lane/place/bms_lane.def \
 	  --lane $(BUILD)/bms_lane/final/bms_lane.def --top $(BUILD)/bms_top/final/bms_top.def \
-	  $(addprefix --lef ,$(filter %.lef,$(VIEWS_bms_top))) > $(BUILD)/checks/targets.txt; \
+	  $(addprefix --lef ,$(filter %.lef,$(VIEWS_bms_top))) $(TARGETS_OPTIONS) > $(BUILD)/checks/targets.txt; \
 	  status=$$?; cat $(BUILD)/checks/targets.txt; exit $$status
 
 # The cells of each level by the stage that added them.

@@ -40,6 +40,11 @@ $(H16_BUILD)/vectors/passed: $(H16_SRC)/applied
 h16-sources: $(H16_SRC)/applied
 h16-vectors: $(H16_BUILD)/vectors/passed
 
+# PICTURE
+# A small one of the derivative's routed top, drawn as the release's.
+H16_TOP_VIEWS := $(MACRO_LEFS) $(MACRO_LIBS) $(H16_BUILD)/bms_lane/final/bms_lane.lef $(H16_BUILD)/bms_lane/final/bms_lane_SS.lib
+$(eval $(call picture,bms_top_h16_routed,bms_top,top,1000,250000,$(H16_BUILD)/bms_top/final/bms_top.def,$(H16_TOP_VIEWS)))
+
 # LAYOUT AND CHECKS
 # Any other target of this Makefile, for the derivative.
 h16-%: FORCE

@@ -162,11 +162,22 @@ eco-frozen: $(ECO_STAGE)/bms_top.odb scripts/eco_frozen.py
 	  -o signoff/bms_top_eco.frozen.toml
 
 # PICTURE OF THE ECO'S TOP
-# Drawn as the release's pictures are (mk/pictures.mk), from the ECO's final DEF.
-doc/images/bms_top_eco_routed.png: $(ECO_STAGE)/bms_top.def flow/picture_views.tcl mk/pictures.mk
+# Drawn as the release's pictures are (mk/pictures.mk), from the ECO's final DEF, with the cells
+# that the ECO added (those of its DEF that the release's lacks) in a colour of their own.
+$(PICTURE_DIR)/eco_cells.txt: $(ECO_STAGE)/bms_top.def $(BUILD)/bms_top/final/bms_top.def
+	@mkdir -p $(@D)
+	for def in $^; do awk '/^COMPONENTS /{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" {print $$2}' $$def \
+	  | sort > $@.$$(basename $$(dirname $$def)); done
+	comm -23 $@.eco $@.final > $@.next
+	test -s $@.next || { echo "no cell of the ECO found"; false; }
+	mv $@.next $@
+	wc -l < $@
+
+doc/images/bms_top_eco_routed.png: $(ECO_STAGE)/bms_top.def $(PICTURE_DIR)/eco_cells.txt flow/picture_views.tcl mk/pictures.mk
 	@mkdir -p $(PICTURE_DIR)
 	rm -f $(PICTURE_DIR)/bms_top_eco_routed.png $(PICTURE_DIR)/bms_top_eco_routed.small.png
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_INPUT=$(ECO_STAGE)/bms_top.def \
+	FLOW_HIGHLIGHT=$(PICTURE_DIR)/eco_cells.txt \
 	FLOW_MACRO_VIEWS="$(VIEWS_bms_top)" FLOW_PICTURE=top FLOW_IMAGE=$(PICTURE_DIR)/bms_top_eco_routed.png FLOW_IMAGE_WIDTH=1600 \
 	  openroad -no_init -exit flow/picture_views.tcl > $(PICTURE_DIR)/bms_top_eco_routed.log 2>&1 \
 	  || { tail -5 $(PICTURE_DIR)/bms_top_eco_routed.log; false; }

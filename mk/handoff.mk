@@ -15,11 +15,11 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 
 # The parasitics are those of sign-off's own extraction, which the chip owner's timing should
 # match; the router's extraction gives up to 19 ps otherwise on the worst shift path.
-HANDOFF_EXTRACTION := $(BUILD)/signoff
+HANDOFF_EXTRACTION := $(SIGNOFF_DIR)
 HANDOFF_SPEFS := $(foreach level,bms_top bms_lane,$(foreach corner,$(LANE_CORNERS),$(HANDOFF_WORK)/spef/$(level)_$(corner).spef))
 
 SIGNOFF_NAME_bms_top := $(HANDOFF_SIGNOFF_NAME)
-SIGNOFF_NAME_bms_lane := bms_lane
+SIGNOFF_NAME_bms_lane := bms_lane$(if $(VARIANT),_$(VARIANT))
 
 define handoff_spef
 $(HANDOFF_WORK)/spef/$(1)_$(2).spef: $(HANDOFF_EXTRACTION)/$(SIGNOFF_NAME_$(1))/parasitics/$(2).spef
@@ -93,7 +93,7 @@ $(foreach view,$(HANDOFF_VIEWS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner
 # the router's extraction, and is not held to it. The constraints each session read are held to
 # those resolved with the helper line for line, which also shows a change off the worst paths.
 HANDOFF_TOLERANCE := 2.0
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(HANDOFF_SIGNOFF_NAME)/report.json
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/$(HANDOFF_SIGNOFF_NAME)/report.json
 HANDOFF_COMPARISON := $(HANDOFF_DIR)/timing_comparison.txt
 HANDOFF_SUMMARIES := $(foreach view,$(HANDOFF_VIEWS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_COPY)/reports/summary_$(view)_$(mode)_$(corner).rpt)))

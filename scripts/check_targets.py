@@ -18,6 +18,7 @@ KEYS = {
     "channels between lanes": "targets-channels",
     "placed cells": "targets-placed-cells",
     "SLVT share": "targets-slvt",
+    "lane cells against the estimate": "targets-lane-cells",
 }
 
 
@@ -30,7 +31,8 @@ def read_pending(path):
 
 
 class Table:
-    def __init__(self, pending):
+    def __init__(self, pending, suffix=""):
+        self.suffix = suffix
         self.rows = []
         self.failed = 0
         self.open = 0
@@ -39,7 +41,7 @@ class Table:
 
     def row(self, section, figure, value, target, passed):
         verdict = "-" if passed is None else "PASS" if passed else "FAIL"
-        key = next((key for prefix, key in KEYS.items() if figure.startswith(prefix)), None)
+        key = next((key + self.suffix for prefix, key in KEYS.items() if figure.startswith(prefix)), None)
         if verdict == "FAIL":
             self.failing_keys.add(key)
             if key in self.pending:
@@ -50,7 +52,9 @@ class Table:
 
     def print(self):
         # A pending row whose target is met must go, as in sign-off's own list.
-        for key in sorted(key for key in self.pending if key.startswith("targets-") and key not in self.failing_keys):
+        # Only this build's keys are judged: the release's have no suffix, a derivative's have its own.
+        own = {key + self.suffix for key in KEYS.values()}
+        for key in sorted(key for key in self.pending if key in own and key not in self.failing_keys):
             self.failed += 1
             self.rows.append(("pending", key, "-", "-", "FAIL (met, so its row must go)"))
         print(f"{'section':<12}{'figure':<44}{'value':<22}{'target':<26}verdict")
@@ -93,6 +97,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro")
     parser.add_argument("--lane-count", type=int, default=8)
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--suffix", default="", help="of this build's keys in the list of open items, e.g. -h16")
+    parser.add_argument("--lane-estimate", type=int, help="the requirements' estimate of a lane's cells")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -101,7 +107,7 @@ def main():
     lane_placed = read_def(args.lane_placed)
     lane = read_def(args.lane)
     top = read_def(args.top)
-    table = Table(read_pending(args.pending))
+    table = Table(read_pending(args.pending), args.suffix)
 
     # LANE
     cells, slvt, area = level_cells(lane_placed, sizes, classes)
@@ -145,6 +151,9 @@ def main():
     table.row("design", "top cells", str(cells), "-", None)
     table.row("design", f"placed cells, top and {args.lane_count} lanes", str(total), "about 210000 (+/- 15%)",
               abs(total - 210000) <= 0.15 * 210000)
+    if args.lane_estimate:
+        table.row("design", "lane cells against the estimate", str(lane_cells), f"about {args.lane_estimate} (+/- 15%)",
+                  abs(lane_cells - args.lane_estimate) <= 0.15 * args.lane_estimate)
     table.row("design", "SLVT share of the lane", f"{100 * lane_slvt / lane_cells:.1f}%", "<= 28%",
               lane_slvt <= 0.28 * lane_cells)
     table.row("design", "SLVT share of the top", f"{100 * slvt / cells:.1f}%", "<= 28%", slvt <= 0.28 * cells)

@@ -48,6 +48,7 @@ step eco_function signoff run signoff/bms_top_eco.toml --only lock,design,bench,
 # DERIVATIVE AT 16 HYPOTHESES: GENERATED PACKAGE, VECTORS, BENCH
 step h16_package python3 -m pytest -q -p no:cacheprovider tests/test_derivative_package.py
 step h16_sources make h16-sources h16-vectors
+step h16_four_state make -f tools/checks.mk check-four-state FOUR_STATE_RTL=build/h16/src/rtl CHECK_DIR=build/h16/checks
 step h16_function signoff run signoff/bms_top_h16.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_h16_function
 step h16_lane_function signoff run signoff/bms_lane_h16.toml --only lock,design,bench -j 8 --out build/ci/signoff_h16_lane_function
 
@@ -64,6 +65,11 @@ step scan_shift make -f tools/checks.mk check-scan-shift
 # SIGN-OFF, CONSTRAINTS BEFORE ROUTING
 step lane_early signoff run signoff/bms_lane.toml --early build/bms_lane/place/bms_lane.def -j 8 --out build/ci/signoff_lane_early
 step top_early signoff run signoff/bms_top.toml --early build/bms_top/place/bms_top.def -j 8 --out build/ci/signoff_top_early
+
+# DERIVATIVE: PLACEMENT OF BOTH LEVELS, THEIR FLOORPLAN CHECKS, CONSTRAINTS BEFORE ROUTING
+step h16_placement make h16-lane-place h16-top-place
+step h16_lane_early signoff run signoff/bms_lane_h16.toml --early build/h16/bms_lane/place/bms_lane.def -j 8 --out build/ci/signoff_h16_lane_early
+step h16_top_early signoff run signoff/bms_top_h16.toml --early build/h16/bms_top/place/bms_top.def -j 8 --out build/ci/signoff_h16_top_early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
