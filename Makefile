@@ -366,7 +366,7 @@ cell-account: $(BUILD)/checks/cells_bms_lane.txt $(BUILD)/checks/cells_bms_top.t
 define cell_account
 $(BUILD)/checks/cells_$(1).txt: $(foreach stage,$(STAGES_$(1)),$(BUILD)/$(1)/$(stage)/$(1).odb) scripts/cell_account.py
 	@mkdir -p $$(@D)
-	python3 scripts/cell_account.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(LEFS_$(1))) --title "$(1)" \
+	python3 scripts/cell_account.py --platform $(PLATFORM_DIR) $(addprefix --lef ,$(LEFS_$(1))) --title "$(1)" --units \
 	  $(foreach stage,$(STAGES_$(1)),--stage $(stage)=$(BUILD)/$(1)/$(stage)/$(1).def) > $$@.next
 	mv $$@.next $$@
 endef

@@ -95,7 +95,7 @@ gui::show {
         if {[$block findInst $name] eq "NULL"} {
           error "listed cell $name is not in the layout"
         }
-        select -type Inst -name $name -highlight 2
+        select -type Inst -name $name -highlight 1
       }
       puts "highlighted [llength $names] listed cells"
     }

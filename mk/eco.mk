@@ -163,10 +163,10 @@ eco-frozen: $(ECO_STAGE)/bms_top.odb scripts/eco_frozen.py
 
 # PICTURE OF THE ECO'S TOP
 # Drawn as the release's pictures are (mk/pictures.mk), from the ECO's final DEF, with the cells
-# that the ECO added (those of its DEF that the release's lacks) in a colour of their own.
-$(PICTURE_DIR)/eco_cells.txt: $(ECO_STAGE)/bms_top.def $(BUILD)/bms_top/final/bms_top.def
+# that the ECO added (those of its DEF that the release's lacks, fill aside) in a colour of their own.
+$(PICTURE_DIR)/eco_cells.txt: $(ECO_STAGE)/bms_top.def $(BUILD)/bms_top/final/bms_top.def mk/eco.mk
 	@mkdir -p $(@D)
-	for def in $^; do awk '/^COMPONENTS /{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" {print $$2}' $$def \
+	for def in $(filter %.def,$^); do awk '/^COMPONENTS /{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ {print $$2}' $$def \
 	  | sort > $@.$$(basename $$(dirname $$def)); done
 	comm -23 $@.eco $@.final > $@.next
 	test -s $@.next || { echo "no cell of the ECO found"; false; }

@@ -34,6 +34,47 @@ def origin_of(name, master):
     return "other"
 
 
+def read_outputs(paths):
+    """Output pin names of each LEF macro."""
+    outputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1].startswith("OUTPUT"):
+                outputs.setdefault(macro, set()).add(pin)
+    return outputs
+
+
+def units_of(design, cells, outputs):
+    """The RTL instance of each cell. Registers and macros keep their instance in their names;
+    logic cells take that of the nearest one they feed."""
+    driven_by = {}
+    inputs_of = {}
+    for connections in design["nets"].values():
+        driver = next((inst for inst, pin in connections
+                       if inst in cells and pin in outputs.get(cells[inst][0], ())), None)
+        for inst, pin in connections:
+            if inst in design["components"] and inst != driver:
+                inputs_of.setdefault(inst, []).append(driver)
+    units = {}
+    queue = []
+    for name in design["components"]:
+        if "." in name:
+            units[name] = re.sub(r"\[\d+\]", "[*]", name.replace("\\", "").split(".")[0])
+            queue.append(name)
+    for name in queue:
+        for driver in inputs_of.get(name, ()):
+            if driver is not None and driver not in units:
+                units[driver] = units[name]
+                queue.append(driver)
+    return {name: units.get(name, "(feeds only ports or the level's own registers)") for name in cells}
+
+
 def cells_of(design, sizes, classes):
     cells = {}
     for name, component in design["components"].items():
@@ -56,6 +97,7 @@ def main():
     parser.add_argument("--placement-stage", default="global",
                         help="stage of the timing-driven placement, whose repair buffers for slew and timing")
     parser.add_argument("--title", default="")
+    parser.add_argument("--units", action="store_true", help="also count the synthesized cells by RTL instance")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -67,6 +109,7 @@ def main():
         if not path or not Path(path).is_file():
             raise SystemExit(f"stage {entry}: no DEF")
         stages.append((name, cells_of(read_def(path), sizes, classes)))
+        final_path = path
 
     # FIRST STAGE OF EACH FINAL CELL
     first_name, synthesized = stages[0]
@@ -105,6 +148,22 @@ def main():
     print(f"{'stage':<12}{'cells after':>12}{'added':>8}{'removed':>9}")
     for stage, count, added, removed in churn:
         print(f"{stage:<12}{count:>12}{added:>8}{removed:>9}")
+    if args.units:
+        final_design = read_def(final_path)
+        unit_names = units_of(final_design, final, read_outputs(lefs))
+        units = {}
+        for name, (master, area) in final.items():
+            key = (unit_names[name], name in synthesized)
+            count, total = units.get(key, (0, 0.0))
+            units[key] = (count + 1, total + area)
+        print()
+        print(f"{'unit (by the registers and macros its cells feed)':<50}{'synthesized':>12}{'added':>8}{'area um2':>12}")
+        for unit in sorted({unit for unit, _ in units}, key=lambda unit: -sum(units.get((unit, kept), (0, 0))[0]
+                                                                                for kept in (True, False))):
+            kept, _ = units.get((unit, True), (0, 0.0))
+            added, _ = units.get((unit, False), (0, 0.0))
+            area = sum(units.get((unit, flag), (0, 0.0))[1] for flag in (True, False))
+            print(f"{unit:<50}{kept:>12}{added:>8}{area:>12.1f}")
     unknown = sum(count for (stage, origin), (count, _) in rows.items() if origin == "other")
     if unknown:
         print(f"{unknown} added cells have no known origin", file=sys.stderr)
