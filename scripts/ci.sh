@@ -50,7 +50,7 @@ step h16_package python3 -m pytest -q -p no:cacheprovider tests/test_derivative_
 step h16_sources make h16-sources h16-vectors
 step h16_four_state make -f tools/checks.mk check-four-state FOUR_STATE_RTL=build/h16/src/rtl CHECK_DIR=build/h16/checks
 step h16_function signoff run signoff/bms_top_h16.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_h16_function
-step h16_lane_function signoff run signoff/bms_lane_h16.toml --only lock,design,bench -j 8 --out build/ci/signoff_h16_lane_function
+step h16_lane_function signoff run signoff/bms_lane_h16.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_h16_lane_function
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE
 step lane_flow make ci-flow
