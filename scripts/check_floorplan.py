@@ -12,7 +12,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 LOCKUP = re.compile(r"^DLLx\d")
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def read_settings(paths):
