@@ -16,3 +16,14 @@ lef = "build/h16/bms_lane/final/bms_lane.lef"
 gds = "build/h16/bms_lane/final/bms_lane.gds"
 lib = { slow = "build/h16/bms_lane/final/bms_lane_SS.lib", typical = "build/h16/bms_lane/final/bms_lane_TT.lib", fast = "build/h16/bms_lane/final/bms_lane_FF.lib" }
 report = "build/signoff/bms_lane_h16/report.json"
+
+# MARGINS
+# The release's top signed off 0.9 ps under the clock slew bar at TT and 2.5 ps over the hold bar at
+# FF. The derivative plans margin in, by the SRAMs' own leaf buffers and a hold repair that keeps 14 ps.
+[[goal]]
+figure = "clock_slew_ps"
+max = 57.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -11,4 +11,7 @@ set clock_macro_reach 30.0
 set repair_hold_margin 9
 
 # ECO
-set eco_hold_margin 9
+# Sign-off reads the shift port paths at FF against a reference register of its own corner, and read
+# hold there 7.7 ps under this stage's figure (s_axil_awaddr[12] to u_regs.write_word[10], 1.3 ps
+# against 9.0), so the last hold repair keeps 14 ps.
+set eco_hold_margin 14
