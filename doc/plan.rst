@@ -425,3 +425,80 @@ Power uses M8 and M9 meshes over the whole die and M7 straps down to the
 lanes' M6 pins. The static IR-drop limit of 3% is shared as 2.5% at the top
 and 0.5% inside a lane, counting 4 mW for each 256x64 SRAM and 6 mW for each
 256x128 SRAM.
+
+Derivative at 16 hypotheses
+---------------------------
+
+The derivative runs the planned 16 hypotheses per pass: 64 passes of 256
+cycles, so a sweep of 512 REs takes 16,384 core cycles against 22,016 at 12,
+at the same clocks, ports, modes, SRAMs, constraints and targets. Everything
+above holds for it except what this section gives. Its sources are those of
+release 1.2 (revision 2 of the register map) with the sizing package
+generated at ``HYPOTHESES`` = 16 (``make h16-sources``), so ``ID`` reads
+0x424D5302 and the capability register reads 16. It is built in
+``build/h16`` by the same flow scripts (``make h16-TARGET``), with the few
+settings in which its layout differs in ``flow/h16``.
+
+Size
+~~~~
+
+Each RE pair now fans out to 16 correlators, four to a quarter's register
+copy, and that fan-out meets with 28.8 ps to spare at placement (run r17).
+The four added correlators take the lane to 35,933 synthesized cells:
+
+==========  =============  ===========  =============
+level       requirements   synthesized  placed (r17)
+==========  =============  ===========  =============
+lane        24,000 at 16   35,933       37,788
+top logic   16,000         30,864       36,106
+==========  =============  ===========  =============
+
+A correlator holds about 1,860 synthesized cells, the 16 of them 29,827 of
+the lane's 34,932 at placement, and the seed unit 3,609. The size stays a
+listed miss: about 359,000 placed cells in all against 210,000.
+
+Floorplan
+~~~~~~~~~
+
+The lane's 5,295 um2 of cells with their scan flops give 118.800 x
+80.460 um at 58% and 1.5:1 on the row and site grid. That outline is frozen
+in the derivative's settings, so the top does not move with a later
+synthesis. The top follows from it as in the release: two lanes and the
+115.02 um spine make 275.940 um, and 2:1 makes 552.096 um. Four lanes and
+three channels of 9.936 to 10.368 um leave edge margins of about 23.4 um.
+The capture SRAM stacks move with their lane columns, the hypothesis
+buffers stay between the two columns of their carrier, and pins and power
+grid are placed by the same queries.
+
+.. image:: images/bms_top_h16_routed.png
+   :alt: Routed bms_top of the derivative at 16 hypotheses
+
+Clocks
+~~~~~~
+
+The lane's tree covers a lane 13% larger, and the east lane column sits
+about 20 um further from the clock pin. The common target T is re-fixed
+from the derivative's first tree: 416 ps at SS, 11 ps over the release's,
+with insertion of 465 ps for ``clk_core`` and 478 ps for ``clk_div2`` (135
+and 237 ps under their limits). The RE capture flops keep their branch at
+383 to 388 ps. The RE hand-off then takes two steps, from the capture flops
+to the router's ``clk_div2`` stage and from there to its first core stage,
+and each must stay within 100 ps in the clock tree alone: they read 44 and
+36 ps at SS, so one ``clk_div2`` stage serves and the core stage needs no
+arrival of its own. The clock report prints both steps at SS and FF.
+
+Capture SRAM 3's clock pin lies 61 um from the nearest register leaf, and
+its clock slew at TT came to 59.9 ps there. An SRAM whose pin lies more
+than 30 um from its leaf driver takes a leaf buffer of its own beside the
+pin, fed by the net that feeds that leaf.
+
+Margins
+~~~~~~~
+
+Release 1.1 signed off with the top's clock slew at TT 0.9 ps under its
+60 ps bar and hold at FF 2.5 ps over its bar. The derivative plans margin
+in, and its sign-off holds both as goals: clock slew at TT 57 ps at most,
+by the SRAMs' own leaf buffers, and hold at FF 5 ps at least, by a last
+hold repair that keeps 14 ps. Sign-off times the shift port paths at FF
+against a reference register of that corner, and reads them up to 7.7 ps
+under the flow's figure, which times SS and FF together.
