@@ -368,3 +368,132 @@ the lane command error dropped (E9), and the summary taken through one more
 core register. The lag shows only in a read whose sampling edge follows an
 error's change by one core cycle. No port shows that edge, and the bench
 may not reach inside the design to check the word there.
+
+Derivative at 16 hypotheses
+---------------------------
+
+The plan's section on the derivative was read against the requirements by
+one reviewer who had no part in it, and two faults changed the plan (D1,
+D2). Once the derivative was built and placed, its build, checks and
+sign-off configuration were read by another reviewer who had no part in
+them, from the requirements, the plan and the repository (R1 to R5). The
+derivative's own runs found four more (H1 to H4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With edge margins shrinking to about 24 um and three lane pitches
+       growing by about 10 um each, and a lane tree over a larger lane, T
+       can rise by 10 to 40 ps while the RE capture flops stay at 360 to
+       420 ps. One ``clk_div2`` stage between them may then not keep both
+       steps of the RE hand-off within 100 ps.
+     - medium
+     - T is re-fixed from the derivative's first tree. The clock report
+       gives both steps, and the router's first core stage takes an arrival
+       of its own only if a step exceeds 100 ps, in the clock tree alone.
+     - The derivative's clock report at SS and FF (run r18: T = 416.2 ps,
+       11 ps over the release's; steps of 44.2 and 35.6 ps at SS, 29.4 and
+       18.4 ps at FF, so no arrival of its own is needed).
+   * - D2
+     - At 16 hypotheses, 1,024 IDs fill 64 passes exactly, so the
+       suppression of IDs above 1,023 in ``bms_lane_out`` never fires, and
+       its coverage items and mutants cannot be reached.
+     - low
+     - The derivative's sign-off configuration lists those items and kept
+       mutants with that reason, where the sign-off command reports them.
+     - Coverage and mutants of both derivative levels (runs r18 and
+       r19): at 16 the last pass's energy count equals ``HYPOTHESES``,
+       so the suppression reduces to a last-index select whose two arms give
+       the same index. The last pass still takes its own arm, so no
+       ``bms_lane_out`` line or branch is left uncovered, and the mutants
+       drawn there (the end of a pass, the energy index) are caught. With
+       nothing of that logic reported, nothing is listed, since an exclusion
+       must match something. The release at 12 covers the suppression
+       itself.
+   * - R1
+     - The clock report's RE hand-off steps followed every timed end, scan
+       inputs too, so the ``clk_div2`` stage held 209 flops, 102 of them the
+       capture flops themselves, and step 1 would pass with no such stage.
+     - medium
+     - Each stage is followed through D pins alone.
+     - The derivative's clock report: 106 capture flops to 106 in the
+       ``clk_div2`` stage to 203 in the first core stage.
+   * - R2
+     - The derivative's outline followed each synthesis, and no locked goal
+       holds it, so a later synthesis would move the lane, the top's die,
+       its pins and its SRAM stacks with every check still passing.
+     - medium
+     - The lane's outline is frozen at 118.800 x 80.460 um from the first
+       synthesis (``fixed_outline``), and the README reports both outlines
+       for the locked limits to take as goals.
+     - ``make h16-targets`` (outline rows); the floorplan check.
+   * - R3
+     - CI checked the derivative's function only: no placement, no
+       floorplan check and no constraint check before routing.
+     - medium
+     - CI places both derivative levels with their floorplan checks and
+       runs the sign-off command's early check on each.
+     - ``scripts/ci.sh`` steps ``h16_placement``, ``h16_lane_early``,
+       ``h16_top_early``.
+   * - R4
+     - The four-state reset check ran on the release's sources only.
+     - low
+     - It runs on the derivative's sources in CI and in ``make signoff``.
+     - ``h16_four_state`` in both.
+   * - R5
+     - The plan's margin aims for the derivative (clock slew at TT at most
+       57 ps, hold at FF at least 5 ps) had no setting and no check.
+     - low
+     - Both are goals of the derivative's top in its sign-off configuration,
+       met by the SRAMs' own leaf buffers and a last hold repair that keeps
+       14 ps (H2, H3).
+     - ``goals`` of ``bms_top_h16`` (runs r18 and r19).
+   * - H1
+     - The locked testbench leaves five lane mutants alive at 16 hypotheses,
+       25 of 30 caught against the bar of 26. Three change a port for a
+       legal input that it never applies: a clip in one correlator's Q
+       alone (correlators 13 and 2 in the draw) and an estimate start that
+       meets a one-cycle reset.
+     - medium
+     - A lane-level testbench of the derivative's own,
+       ``tests/lane_h16_tb.sv``, written from the specification, with a
+       clip in each correlator's I and Q alone, field writes amid bus noise,
+       and resets that meet an estimate start or a sweep.
+     - Mutants of ``bms_lane_h16``: 28 of 30, 20 of 20 in control logic. A
+       release run counts the locked testbench alone (25 of 30), listed in
+       ``signoff/pending``.
+   * - H2
+     - Capture SRAM 3's clock pin lies 61 um from its register leaf, and its
+       clock slew at TT came to 59.9 ps on the router's extraction, against
+       the 60 ps bar and the plan's 57 ps aim.
+     - medium
+     - An SRAM clock pin more than 30 um from its leaf driver takes a leaf
+       buffer of its own beside the pin, fed by the net that feeds that
+       leaf.
+     - ``clocks`` slew at TT of ``bms_top_h16``: 55.553 ps (run r18).
+   * - H3
+     - Sign-off read hold at FF in shift at +1.3 ps where the flow's last
+       repair had read +9.0 ps: sign-off takes each corner's port reference
+       from that corner's arrivals, and the flow from one reference for SS
+       and FF together.
+     - medium
+     - The derivative's last hold repair keeps 14 ps.
+     - ``slack`` hold at FF of ``bms_top_h16``: +8.0 ps in shift, +8.5 ps
+       in func (run r18's trial, confirmed in r19).
+   * - H4
+     - The floorplan check reported scan chain 34 of the derivative's placed
+       top broken, with 1,626 flops on no chain: repair had buffered a
+       heavily loaded flop output that also carries the chain with a
+       clock inverter (CKINVDCx9p33), which the check did not follow.
+     - low
+     - The check follows clock inverters as it follows other buffers and
+       inverters.
+     - ``make h16-top-place`` (36 chains traced), and the scan shift of the
+       derivative's final netlists through all 36 chains.

@@ -24,6 +24,14 @@ clock reports and constraints resolved on the ECO's top. Software that
 supports both revisions reads ``ID`` first (Olallie-BMS interface, Register
 map).
 
+Release 1.3 adds the derivative at 16 hypotheses per pass, a second build
+of the same engine with the register map of release 1.2, whose sweep takes
+16,384 core cycles against 22,016 (see Derivative at 16 hypotheses below).
+Both builds define the modules ``bms_lane`` and ``bms_top`` with the same
+ports, so a chip holds exactly one of them and links one build's views
+only. The figures of the other sections are those of release 1.2 unless
+they name the derivative.
+
 Outline and pins
 ----------------
 
@@ -529,6 +537,66 @@ configuration state. Everything that rests on those views is an estimate:
 The SRAMs have no layout of their own here. The merged GDS holds them as
 empty cells, and the block's LVS and DRC took them as their LEF pins. The
 chip's GDS merge must supply their layout.
+
+Derivative at 16 hypotheses
+---------------------------
+
+The derivative is integrated as release 1.2 is. It has the same ports,
+modes, port budgets, clocks, exceptions, scan chains and register map, and
+its capability register reads 16. What differs is the size, the pin
+positions that follow from it, and the clock and power figures. Its views
+come from ``make h16-handoff``, which builds them in ``build/h16/handoff``
+as ``make handoff`` builds release 1.2's, with the same timing comparison.
+
+.. list-table:: Derivative at 16 hypotheses, run r19
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - derivative
+   * - outline (um)
+     - 515.376 x 257.580
+     - 552.096 x 275.940
+   * - lane outline (um)
+     - 105.408 x 71.280
+     - 118.800 x 80.460
+   * - ``clk_core`` pin, west edge (um up)
+     - 170.460 (M4)
+     - 179.264 (M6)
+   * - M9 straps of each supply
+     - 24
+     - 26
+   * - mean arrival at the registers, SS: ``clk_core``, ``clk_div2``,
+       ``clk_div4`` (ps)
+     - 403.4, 407.1, 399.7
+     - 409.4, 422.6, 414.6
+   * - the same at FF (ps)
+     - 252.6, 231.5, 230.5
+     - 249.8, 241.4, 238.8
+   * - latest arrival, ``clk_core``, SS (limit 600 ps)
+     - 450.4
+     - 464.9
+   * - RE capture flops, ``clk_div2``, SS (window 360 to 420 ps)
+     - 374.7 to 379.5
+     - 383.4 to 387.9
+   * - mean arrival of ``scan_clk`` at the registers, shift, SS (ps)
+     - 533.3
+     - 529.2
+   * - worst clock slew at TT (limit 60 ps)
+     - 59.111
+     - 55.557
+   * - power on the workload at TT (mW)
+     - 198.4
+     - 203.2
+   * - static IR drop at the top (limit 2.5%)
+     - 1.34%
+     - 1.50%
+
+The FFT block's RE bus keeps its budget, and the RE capture flops keep
+their window, so the FFT block's launch needs no change. The lane column
+edges move with the wider lanes, so the pins on the north and south edges
+move too, each kept inside its channel or edge margin by the same rules.
+The chip reads their places from the derivative's LEF.
 
 Hand-off views
 --------------

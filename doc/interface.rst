@@ -145,7 +145,8 @@ Global registers
    * - 0x0004
      - ``CAPABILITY``
      - RO
-     - [7:0] H, [15:8] passes per sweep P, [19:16] lanes (8)
+     - [7:0] H, [15:8] passes per sweep P, [19:16] lanes (8); H = 12 and P = 86
+       in releases 1.1 and 1.2, H = 16 and P = 64 in the derivative
    * - 0x0008
      - ``STATUS``
      - RO

@@ -16,6 +16,23 @@ bms_lane,setup_slack_ns,0.031738
 bms_lane,synth_cells,28114
 bms_lane,timed_endpoints,16318
 bms_lane,wire_length_um,114197
+bms_lane_h16,bench_cycles,53338
+bms_lane_h16,bench_hypotheses,16
+bms_lane_h16,bench_sweep_cycles,16384
+bms_lane_h16,bench_sweep_latency_cycles,16424
+bms_lane_h16,bench_sweep_passes,64
+bms_lane_h16,cell_area_um2,5620.62
+bms_lane_h16,core_area_um2,9166.74
+bms_lane_h16,die_area_um2,9558.65
+bms_lane_h16,excepted_endpoints,0
+bms_lane_h16,exceptions,4
+bms_lane_h16,hold_slack_ns,0.008771
+bms_lane_h16,period_ns,0.8138
+bms_lane_h16,power_mw,7.14922
+bms_lane_h16,setup_slack_ns,0.028566
+bms_lane_h16,synth_cells,35933
+bms_lane_h16,timed_endpoints,20326
+bms_lane_h16,wire_length_um,149699
 bms_top,bench_cycles,58958
 bms_top,bench_hypotheses,12
 bms_top,bench_sweep_cycles,22016
@@ -58,3 +75,23 @@ bms_top_eco,sweep_spare_hypotheses,1020
 bms_top_eco,synth_cells,31028
 bms_top_eco,timed_endpoints,45849
 bms_top_eco,wire_length_um,645486
+bms_top_h16,bench_cycles,53338
+bms_top_h16,bench_hypotheses,16
+bms_top_h16,bench_sweep_cycles,16384
+bms_top_h16,bench_sweep_latency_cycles,16424
+bms_top_h16,bench_sweep_passes,64
+bms_top_h16,cell_area_um2,6715.74
+bms_top_h16,core_area_um2,60830.1
+bms_top_h16,die_area_um2,152345
+bms_top_h16,excepted_endpoints,12
+bms_top_h16,exceptions,7
+bms_top_h16,hold_slack_ns,0.007954
+bms_top_h16,max_delays_ns,0.8138
+bms_top_h16,period_ns,0.8138
+bms_top_h16,power_mw,203.169
+bms_top_h16,setup_slack_ns,0.002407
+bms_top_h16,sweep_cycles_per_pass,256
+bms_top_h16,sweep_hypotheses,1024
+bms_top_h16,synth_cells,30864
+bms_top_h16,timed_endpoints,45847
+bms_top_h16,wire_length_um,661220

@@ -15,6 +15,53 @@ The routed top of run r12: eight lanes in two rows, the spine between them
 with the capture SRAMs, hypothesis buffers and estimate SRAMs, and the M8/M9
 mesh over the die.
 
+## Release 1.3
+
+Release 1.3 holds release 1.2 unchanged and adds the derivative at 16
+hypotheses per pass, a block of its own that runs the planned sweep of
+16,384 core cycles (64 passes of 256 cycles) against release 1.2's 22,016.
+Its sources are release 1.2's, the revision 2 patch applied, with the sizing
+package generated at `HYPOTHESES` = 16 by `scripts/derivative_package.py`,
+which fails unless exactly that one line changes. `rtl/` stays as it is.
+`make h16-TARGET` runs any target of the Makefile for the derivative in
+`build/h16`, with the same constraints and flow scripts and the few
+settings of `flow/h16` (its lane's frozen outline, and the top's clock leaf
+reach and hold targets). Its sign-off levels are `bms_lane_h16` and
+`bms_top_h16` (`signoff/bms_*_h16.toml`, with the locked limits). Both
+builds define the modules `bms_lane` and `bms_top`, so a chip takes one of
+them (`doc/integration.rst`); software tells them apart by the capability
+register, which reads 16 in the derivative.
+
+Run r19 (`runs/r19_closing_run.rst`) is one unbroken `make signoff` from a
+clean clone at cdcfa87: it rebuilt release 1.1 (final DEFs unchanged) and
+release 1.2's ECO (r16's DEF), built the derivative from its sources to
+GDS, ran the sign-off command on all five levels, every project check of
+the three tops and both hand-offs, 35 of 35 steps in 2 h 59 min. **All five
+sign-offs pass:**
+
+    SIGNOFF PASS bms_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bms_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bms_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS bms_lane_h16: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS bms_top_h16: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The derivative's bench gives `FIGURE sweep_cycles 16384`, `FIGURE
+sweep_passes 64` and `FIGURE hypotheses 16`, which its top's sign-off holds
+as goals (at most 16,384 cycles, 256 a pass). The plan builds margin in:
+the top's clock slew at TT is 55.557 ps against the aim of 57 and hold at
+FF +7.954 ps against the aim of 5, both goals of its sign-off. Its thinnest
+margin is setup at SS, +2.4 ps. The project's checks pass on it: flat
+timing with the eight lanes, the clock report (both steps of the RE
+hand-off within 44.2 ps), equivalence of both final netlists, targets,
+floorplan, scan shift through its 36 chains, cell account, and the
+hand-off's comparison with sign-off (0.0 ps in both modes at SS and FF).
+**Release 1.3 is cdcfa87, signed off by the sign-off command in run r19.**
+
+![Routed top of the derivative, run r19](doc/images/bms_top_h16_routed.png)
+
+The derivative's routed top (run r19, `make pictures`): 552.096 x
+275.940 um, with lanes of 118.800 x 80.460 um.
+
 ## Release 1.2
 
 Release 1.2 adds revision 2 of the register map, `ERROR_SUMMARY` at
@@ -72,8 +119,8 @@ hand-off's comparison of its stand-alone constraints with sign-off.
 ![Routed top of release 1.2, run r16](doc/images/bms_top_eco_routed.png)
 
 The routed top of release 1.2 (the ECO's top, run r16, `make eco-picture`):
-the layout of release 1.1 with the ECO's 1,079 cells in free sites of the
-spine.
+the layout of release 1.1 with the ECO's 1,079 cells, drawn in yellow, in
+free sites of the spine.
 
 Which release each view of the hand-off (`make handoff`) belongs to:
 
@@ -112,36 +159,38 @@ causes fixed in the flow since (`runs/r11_closing_run.rst`).
 ## Targets and results
 
 Release 1.1's figures come from run r12 (runs r14 and r16 rebuilt it and
-its two sign-offs read the same figures) and release 1.2's from run r16,
-whose lane is that of release 1.1. The clock reports of release 1.2 are
-`runs/clock_report_r16.txt`.
+its two sign-offs read the same figures), release 1.2's from run r16,
+whose lane is that of release 1.1, and the derivative's from run r19.
+The clock reports of release 1.2 are `runs/clock_report_r16.txt`, and the
+derivative's `runs/clock_report_r19.txt`.
 
-| target | specification | release 1.1 | release 1.2 | source |
-|---|---|---|---|---|
-| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | +13.0 ps at sign-off; +4.2 ps flat | r12, r16 |
-| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | +3.6 (3.619) ps at sign-off; +5.2 ps flat | r12, r16 |
-| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | +14.3 ps (SS), +3.6 ps (FF) at sign-off; flat +7.6 ps (SS), +4.5 ps (FF) | r12, r16 |
-| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | the same | bench `workload`, r12, r16 |
-| hypotheses per pass | 12 to 24, 16 planned | 12; the bench also passes `noise_sweep` at 24 | the same | bench `workload`, `noise-sweep` |
-| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | the same | bench `workload`, r12, r16 |
-| placed cells | about 210,000 | 283,042 (8 x 30,421 + 39,674, taps and fill apart): missed, corrected plan 284,000 | 283,845 (8 x 30,421 + 40,477): missed | `make targets`, `make eco-targets` |
-| lane cells | about 24,000 | 28,114 synthesized, 30,421 placed; corrected plan 30,500 | the same | r12 |
-| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | 31,028 synthesized, 40,477 placed | r12, r16 |
-| SLVT share | 28% at most | lane 13.4%, top 10.1%, all cells 12.9% | the same | `make targets`, `make eco-targets` |
-| lane utilization, aspect | 58%, 1.5:1 | 59.5% placed (60.7% routed), 105.408 x 71.280 um (1.48:1 on the grid) | the same | r12 |
-| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | the same (kept by the frozen layout) | r12, r16 |
-| die area at RTL freeze | lane 7,514 um2, top 132,751 um2 at most | 7,513.5 and 132,750.6 um2 | the same | sign-off goals |
-| clk_core insertion at SS | 600 ps | 450.4 ps | 450.5 ps | clock reports |
-| divided clock insertion at SS | 715 ps | clk_div2 459.3 ps, clk_div4 435.3 ps | 459.3 ps, 435.1 ps | clock reports |
-| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | 386.7 to 423.8 ps (T = 405.2 ps) | clock reports |
-| skew within a clock at SS | 100 ps | core 30.2, div2 49.1 (RE branch included), div4 15.3 ps | 30.4, 49.1, 15.4 ps | clock reports |
-| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | at most 36.4 ps (SS), 38.7 ps (FF) | clock reports |
-| clk_div2 at the RE capture flops, SS | 360 to 420 ps | 374.7 to 379.5 ps | 374.7 to 379.5 ps | clock reports |
-| clock slew at TT | 60 ps | top 59.1 ps, lane 32.2 ps | top 59.111 ps | sign-off `clocks` |
-| static IR drop | 2.5% top, 0.5% lane | top 1.34%, lane 0.23% | top 1.34% | sign-off `ir` |
-| power on the workload, TT | - | 198.4 mW (lanes 6.55 mW each) | 198.4 mW | sign-off `power` |
-| routing | lane M1-M6, top M1-M7 | both routed with no violation | top routed with no violation | sign-off `routing`, `drc` |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks) | top: SIGNOFF PASS (30 checks) | `runs/signoff_bms_*.txt` |
+| target | specification | release 1.1 | release 1.2 | derivative, release 1.3 | source |
+|---|---|---|---|---|---|
+| setup at SS, 5% OCV, func | 813.8 ps (clk_core) | +16.0 ps at sign-off (lane alone +31.7); +6.2 ps flat, on the router's extraction | +13.0 ps at sign-off; +4.2 ps flat | +2.4 ps at sign-off (lane alone +28.6); +5.9 ps flat | r12, r16, r19 |
+| hold at FF, func | met | +2.5 ps at sign-off (lane alone +10.4); +5.1 ps flat | +3.6 (3.619) ps at sign-off; +5.2 ps flat | +8.5 ps at sign-off (lane alone +8.8); +11.4 ps flat | r12, r16, r19 |
+| hold in shift | met | +12.9 ps (SS), +2.5 ps (FF) at sign-off; flat +6.5 ps (SS), +4.6 ps (FF) | +14.3 ps (SS), +3.6 ps (FF) at sign-off; flat +7.6 ps (SS), +4.5 ps (FF) | +21.1 ps (SS), +7.954 ps (FF) at sign-off; flat +20.0 ps (SS), +11.4 ps (FF) | r12, r16, r19 |
+| sweep cycles per pass | 256 at most | 256 (22,016 cycles, 86 passes, 12 hypotheses) | the same | 256 (16,384 cycles, 64 passes, 16 hypotheses) | bench `workload`, r12, r16, r19 |
+| hypotheses per pass | 12 to 24, 16 planned | 12; the bench also passes `noise_sweep` at 24 | the same | 16 | bench `workload`, `noise-sweep` |
+| start to done at the ports | sweep time + 200 cycles | 22,044 cycles (bound 22,216) | the same | 16,424 cycles (bound 16,584) | bench `workload`, r12, r16, r19 |
+| placed cells | about 210,000 | 283,042 (8 x 30,421 + 39,674, taps and fill apart): missed, corrected plan 284,000 | 283,845 (8 x 30,421 + 40,477): missed | 358,725 (8 x 39,600 + 41,925): missed | `make targets`, `make eco-targets`, `make h16-targets` |
+| lane cells | about 24,000 | 28,114 synthesized, 30,421 placed; corrected plan 30,500 | the same | 35,933 synthesized, 39,600 placed, against 24,000 at 16 hypotheses: missed | r12, r17, r19 |
+| top logic cells | about 16,000 | 31,020 synthesized, 39,674 placed; corrected plan 40,000 | 31,028 synthesized, 40,477 placed | 30,864 synthesized, 41,925 placed | r12, r16, r19 |
+| SLVT share | 28% at most | lane 13.4%, top 10.1%, all cells 12.9% | the same | lane 8.8%, top 7.1%, all cells 8.6% | `make targets`, `make eco-targets`, `make h16-targets` |
+| lane utilization, aspect | 58%, 1.5:1 | 59.5% placed (60.7% routed), 105.408 x 71.280 um (1.48:1 on the grid) | the same | 59.8% placed (61.3% routed), 118.800 x 80.460 um (1.48:1) | r12, r17, r19 |
+| top outline, channels | 2:1, 12 um at most | 515.376 x 257.580 um (2.00:1), 9.936 um | the same (kept by the frozen layout) | 552.096 x 275.940 um (2.00:1), 9.936 to 10.368 um | r12, r16, r19 |
+| die area at RTL freeze | lane 7,514 um2, top 132,751 um2 at most | 7,513.5 and 132,750.6 um2 | the same | lane 9,558.6 um2, top 152,345.4 um2 (no locked goal yet) | sign-off goals |
+| clk_core insertion at SS | 600 ps | 450.4 ps | 450.5 ps | 464.9 ps | clock reports |
+| divided clock insertion at SS | 715 ps | clk_div2 459.3 ps, clk_div4 435.3 ps | 459.3 ps, 435.1 ps | 477.7 ps, 452.5 ps | clock reports |
+| exchanging sinks at SS | T +/- 40 ps | 386.8 to 423.8 ps (T = 405.3 ps) | 386.7 to 423.8 ps (T = 405.2 ps) | 389.7 to 442.0 ps (T = 415.9 ps) | clock reports |
+| skew within a clock at SS | 100 ps | core 30.2, div2 49.1 (RE branch included), div4 15.3 ps | 30.4, 49.1, 15.4 ps | 42.9, 58.6, 18.0 ps | clock reports |
+| core to divided skew at exchanging flops, both sides of the lane boundary | 100 ps | at most 36.6 ps (SS), 38.3 ps (FF) | at most 36.4 ps (SS), 38.7 ps (FF) | at most 43.1 ps (SS), 38.5 ps (FF) | clock reports |
+| clk_div2 at the RE capture flops, SS | 360 to 420 ps | 374.7 to 379.5 ps | 374.7 to 379.5 ps | 383.4 to 387.9 ps | clock reports |
+| RE hand-off steps in the clock tree, SS | 100 ps each | not in its report | not in its report | capture to clk_div2 stage 44.2 ps, to first core stage 35.6 ps | clock reports |
+| clock slew at TT | 60 ps | top 59.1 ps, lane 32.2 ps | top 59.111 ps | top 55.557 ps (aim 57), lane 32.4 ps | sign-off `clocks` |
+| static IR drop | 2.5% top, 0.5% lane | top 1.34%, lane 0.23% | top 1.34% | top 1.50%, lane 0.18% | sign-off `ir` |
+| power on the workload, TT | - | 198.4 mW (lanes 6.55 mW each) | 198.4 mW | 203.2 mW (lanes 7.15 mW each) | sign-off `power` |
+| routing | lane M1-M6, top M1-M7 | both routed with no violation | top routed with no violation | both routed with no violation | sign-off `routing`, `drc` |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (27 checks); top: SIGNOFF PASS (29 checks) | top: SIGNOFF PASS (30 checks) | lane: SIGNOFF PASS (26 checks); top: SIGNOFF PASS (29 checks) | `runs/signoff_bms_*.txt` |
 
 SRAM timing rests on typical-only views with a 10% derate, so figures that
 include SRAM paths are estimates.
@@ -149,10 +198,21 @@ include SRAM paths are estimates.
 ## What is closed and what is open
 
 The figures of this section come from run r12 (commit ef6b8db) for release
-1.1 and from run r16 (2da2187, one `make signoff` from a clean clone) for
-release 1.2, the revision 2 ECO.
+1.1, from run r16 (2da2187, one `make signoff` from a clean clone) for
+release 1.2, the revision 2 ECO, and from run r19 (cdcfa87) for the
+derivative of release 1.3.
 
 Closed:
+
+- The derivative at 16 hypotheses per pass (release 1.3), from its
+  generated sources to GDS and hand-off in `build/h16`, with the same
+  constraints and flow scripts: lane and top to GDS, SIGNOFF PASS on `bms_lane_h16` and `bms_top_h16` in
+  run r19 with every project check passing (flat timing, clock report with
+  the RE hand-off steps, equivalence of both final netlists, targets,
+  floorplan, scan shift, cell account, hand-off comparison); the bench at
+  16 confirms the 16,384-cycle sweep; the package generator and its tests,
+  the vectors' check and the derivative's function, placement and early
+  constraint checks run in CI.
 
 - Specification, interface, design review and integration notes in `doc/`,
   with pictures of the routed lane and the spine.
@@ -193,8 +253,9 @@ Closed:
   with that one condition removed (`scripts/icg_liberty.py`), as the sign-off
   command does.
 - Both levels end in SIGNOFF PASS in one `make signoff` from a clean clone
-  (run r12, release 1.1), and both levels and the ECO's top in one such run
-  with every project check passing (run r16, release 1.2).
+  (run r12, release 1.1), both levels and the ECO's top in one such run
+  with every project check passing (run r16, release 1.2), and all five
+  levels, the derivative's among them, in run r19 (release 1.3).
 - Revision 2 of the register map as a functional ECO on the routed top
   (`eco/`, `mk/eco.mk`, `flow/eco_logic.tcl`, `signoff/bms_top_eco.toml`):
   the patched bench passes its twelve runs, `error_summary` among them; the
@@ -212,6 +273,27 @@ Closed:
   layout leaves them unchanged.
 
 Open:
+
+- The derivative's size: 358,725 placed cells against about 210,000, and
+  its lane's 39,600 against the 24,000 that the requirements estimate at 16
+  hypotheses. Its lane's synthesis alone is 35,933 cells, of which the 16
+  correlators take 29,827 (about 1,860 each), so the eight lanes exceed the
+  requirements' total before layout. Listed in `signoff/pending`;
+  `make h16-targets` reports both open.
+- The derivative's lane meets the mutant bar only with its own lane-level
+  testbench (`tests/lane_h16_tb.sv`, 28 of 30 caught): the locked top-level
+  testbench alone catches 25 of 30, under the bar of 26, and a release run
+  of the sign-off command counts that testbench alone. Of its survivors,
+  the datapath clock gate's test enable and bit 3 of the pass count change
+  no port for any allowed input, as at 12 hypotheses. Listed in
+  `signoff/pending`.
+- The derivative's thinnest margin is setup at SS, +2.4 ps at
+  sign-off, on the func-mode timing of a scan input (`scan_in[17]` to lane
+  4's `scan_in[1]`): the north-row lane's chains enter on the south edge, so
+  the wire crosses the south lane row and the spine under half a core
+  period.
+- The lock holds no die-area goal for the derivative yet. Its outlines
+  are reported below (RTL freeze) for the limits to take.
 
 - The new register's logic is tested by ten variants of it (`make
   eco-variants`, `tests/cases/eco_variants`, run in CI): seven fail the
@@ -278,7 +360,7 @@ The test command, which CI runs:
 
 Other useful targets:
 
-    make signoff                     # both levels and the ECO, sign-off on each, hand-off, own checks
+    make signoff                     # release 1.1, the ECO and the derivative, sign-off on each, hand-offs, own checks
     make handoff                     # the views for chip integration (release 1.2), in build/handoff
     make eco                         # the revision 2 ECO on the released top, to GDS and views
     make eco-equivalence eco-flat-timing eco-clock-report eco-targets eco-floorplan
@@ -287,6 +369,9 @@ Other useful targets:
     make clock-report flat-timing targets cell-account
     make -f tools/bench.mk bench-verilator bench-sim
     make -f tools/noise.mk noise-sweep
+    make h16-sources h16-vectors     # the derivative's sources, and its vectors written again by the model
+    make h16-lane-final h16-top-final h16-handoff   # the derivative to GDS and its hand-off, in build/h16
+    make h16-clock-report h16-flat-timing h16-targets h16-cell-account
     signoff run signoff/bms_top.toml --only lock,design,bench --out build/signoff/top
 
 `SIGNOFF_RECORD=1 make signoff` also records each level's figures in
@@ -303,6 +388,13 @@ die area:
 |---|---|---|
 | `bms_lane` | 105.408 um | 71.280 um |
 | `bms_top` | 515.376 um | 257.580 um |
+| `bms_lane`, derivative at 16 hypotheses | 118.800 um | 80.460 um |
+| `bms_top`, derivative at 16 hypotheses | 552.096 um | 275.940 um |
+
+The derivative's outlines come from its first synthesis (run r17), at the
+release's 58% and 1.5:1 on the row and site grid for the lane and the
+release's rule for the top; its lane's outline is frozen in
+`flow/h16/bms_lane.cfg.tcl`. Its die areas are 9,558.6 um2 and 152,345.4 um2.
 
 A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit and in runs/.
