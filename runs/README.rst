@@ -243,6 +243,17 @@ estimates.
      - 0
      - 40,497
      - 6,630
+   * - r19
+     - cdcfa87
+     - all five levels, one ``make signoff`` from a clean clone
+     - GDS, five sign-offs, every own check and both hand-offs (35 of 35 steps)
+     - +2.4 (derivative top)
+     - 0
+     - +7.95 (FF, shift)
+     - 0
+     - 0
+     - 41,925 (derivative top)
+     - 6,716
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
