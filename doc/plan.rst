@@ -478,7 +478,8 @@ Clocks
 
 The lane's tree covers a lane 13% larger, and the east lane column sits
 about 20 um further from the clock pin. The common target T is re-fixed
-from the derivative's first tree: 416 ps at SS, 11 ps over the release's,
+from the derivative's first tree: 416 ps at SS in runs r18 and r19, 11 ps
+over the release's,
 with insertion of 465 ps for ``clk_core`` and 478 ps for ``clk_div2`` (135
 and 237 ps under their limits). The RE capture flops keep their branch at
 383 to 388 ps. The RE hand-off then takes two steps, from the capture flops
@@ -488,7 +489,7 @@ and each must stay within 100 ps in the clock tree alone: they read 44 and
 arrival of its own. The clock report prints both steps at SS and FF.
 
 Capture SRAM 3's clock pin lies 61 um from the nearest register leaf, and
-its clock slew at TT came to 59.9 ps there. An SRAM whose pin lies more
+its clock slew at TT came to 59.9 ps there (run r18). An SRAM whose pin lies more
 than 30 um from its leaf driver takes a leaf buffer of its own beside the
 pin, fed by the net that feeds that leaf.
 
@@ -500,5 +501,6 @@ Release 1.1 signed off with the top's clock slew at TT 0.9 ps under its
 in, and its sign-off holds both as goals: clock slew at TT 57 ps at most,
 by the SRAMs' own leaf buffers, and hold at FF 5 ps at least, by a last
 hold repair that keeps 14 ps. Sign-off times the shift port paths at FF
-against a reference register of that corner, and reads them up to 7.7 ps
-under the flow's figure, which times SS and FF together.
+against a reference register of that corner, and read them up to 7.7 ps
+under the flow's figure in run r18, since the flow times SS and FF
+together. In run r19 sign-off reads clock slew 55.557 ps and hold +7.954 ps.
