@@ -254,6 +254,17 @@ estimates.
      - 0
      - 41,925 (derivative top)
      - 6,716
+   * - r20
+     - cd5683e
+     - all five levels, one ``make signoff`` from a clean clone on a new machine
+     - GDS, five sign-offs, every own check and both hand-offs (35 of 35 steps), every DEF and figure as in r19
+     - +2.4 (derivative top)
+     - 0
+     - +7.95 (FF, shift)
+     - 0
+     - 0
+     - 41,925 (derivative top)
+     - 6,716
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_accumulator_path.rst``, ``r04_lane_routed.rst``,
@@ -263,7 +274,7 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r11_closing_run.rst``, ``r12_closing_run.rst``, ``r13_eco_revision2.rst``,
 ``r14_eco_held_route.rst``, ``r16_eco_setup_on_route.rst``,
 ``r17_h16_first_placement.rst``, ``r18_h16_first_pass.rst``,
-``r19_closing_run.rst``. No record
+``r19_closing_run.rst``, ``r20_rebuild_new_machine.rst``. No record
 stands for r15, a ``make signoff`` of d481a81 that stopped unfinished when
 its machine was shut down.
 
@@ -291,6 +302,9 @@ one unbroken ``make signoff`` from a clean clone that ends with SIGNOFF PASS
 on all five levels. Run r17 (``r17_h16_first_placement.rst``) is the
 derivative's first placement and r18 (``r18_h16_first_pass.rst``) its first
 full pass, which found the lane's mutants and the top's hold at FF short.
+Run r20 (``r20_rebuild_new_machine.rst``) rebuilt it all on a new machine
+from a clean clone of cd5683e, with every final DEF, sign-off figure and
+picture as in r19.
 
 Release 1.2
 -----------

@@ -56,6 +56,10 @@ hand-off within 44.2 ps), equivalence of both final netlists, targets,
 floorplan, scan shift through its 36 chains, cell account, and the
 hand-off's comparison with sign-off (0.0 ps in both modes at SS and FF).
 **Release 1.3 is cdcfa87, signed off by the sign-off command in run r19.**
+Run r20 (`runs/r20_rebuild_new_machine.rst`) rebuilt all of it on a new
+machine from a clean clone of cd5683e, which changes only records,
+documents and the CI script: every final DEF kept its SHA-256, the five
+sign-offs read the same figures, and all 35 steps passed again.
 
 ![Routed top of the derivative, run r19](doc/images/bms_top_h16_routed.png)
 
