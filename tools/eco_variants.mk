@@ -4,8 +4,8 @@ ECO_VARIANT_RUNS ?= error_summary
 ECO_VARIANT_DIR ?= $(BUILD)/eco_variants
 
 .PHONY: eco-variants
-eco-variants: $(ECO_SRC)/applied
+eco-variants: $(RELEASE_SRC)/applied
 	ECO_VARIANT_BENCH="$(MAKE) -s --no-print-directory -f $(abspath tools/bench.mk) bench-sim" \
 	ECO_VARIANT_LOG="build/bench/poppy_{run}.log" \
-	  $(PYTHON_EXE) scripts/eco_variants.py --source $(ECO_SRC) --variants tests/cases/eco_variants \
+	  $(PYTHON_EXE) scripts/eco_variants.py --source $(RELEASE_SRC) --variants tests/cases/eco_variants \
 	  --work $(ECO_VARIANT_DIR) --runs "$(ECO_VARIANT_RUNS)" --report $(ECO_VARIANT_DIR)/report.txt
