@@ -15,10 +15,11 @@ export FLOW_CHECKS ?= fatal
 .DELETE_ON_ERROR:
 all: top-place
 
-# DERIVATIVE
-# VARIANT=h16 builds the derivative at 16 hypotheses per pass in build/h16, from the revision 2
-# sources with the generated package (mk/derivative.mk), with the same constraints and flow
-# scripts; flow/h16 holds the settings in which its layout differs from the release's.
+# BUILDS
+# Both builds read the patched sources (mk/sources.mk). VARIANT=h16 builds the derivative at 16
+# hypotheses per pass in build/h16, with the generated package (mk/derivative.mk) and the same
+# constraints and flow scripts; flow/h16 holds the settings in which its layout differs from the
+# release's.
 VARIANT ?=
 ifneq ($(filter-out h16,$(VARIANT)),)
 $(error VARIANT is empty for the release, or h16 for the derivative, not $(VARIANT))
@@ -35,10 +36,10 @@ HANDOFF_TIMING_DIR := $(BUILD)/timing
 # Its size is judged under keys of its own, and its lane against the requirements' estimate at 16.
 TARGETS_OPTIONS := --suffix=-h16 --lane-estimate 24000
 else
-SOURCE_DIR :=
-SOURCES_READY :=
+SOURCE_DIR := build/src/
+SOURCES_READY := build/src/applied
 endif
-# The settings of a level: the release's, then the variant's, which may only add to them.
+# The settings of a level: the release's, then the variant's, which take precedence.
 CFG_bms_lane := flow/bms_lane.cfg.tcl $(if $(VARIANT),flow/$(VARIANT)/bms_lane.cfg.tcl)
 CFG_bms_top := flow/bms_top.cfg.tcl $(if $(VARIANT),flow/$(VARIANT)/bms_top.cfg.tcl)
 
@@ -377,7 +378,7 @@ signoff:
 	scripts/signoff.sh
 
 include mk/pictures.mk
-include mk/eco.mk
+include mk/sources.mk
 include mk/derivative.mk
 include tools/eco_variants.mk
 

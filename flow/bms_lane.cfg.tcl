@@ -5,6 +5,10 @@ set core_utilization 0.58
 set core_aspect 1.5                          ;# width over height
 set core_margin {1.08 1.08 0.864 0.864}      ;# bottom top left right, in rows and sites
 set outline_step {0.432 0.54}                ;# keeps pins on track in every copy
+# Frozen from the release's synthesis at RTL freeze (28,114 cells) at 58% and 1.5:1 on the row and
+# site grid, so that the lane keeps its outline goal and the top's die and pins do not follow a
+# later synthesis.
+set fixed_outline {105.408 71.280}
 
 # PINS
 # All pins face the spine. West to east: configuration and status, clock and

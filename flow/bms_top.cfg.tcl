@@ -184,10 +184,12 @@ set route_bottom_layer M2
 set route_top_layer M7
 
 # ECO
-# The slack is read from the routed extraction. Hold is repaired in both modes
-# at once, and its margin covers the gap to sign-off's own extraction, which
-# read hold 2.7 ps under the flat timing in r09.
-set eco_hold_margin 5
+# The slack is read from the routed extraction, and hold is repaired in both
+# modes at once. Sign-off reads the shift port paths at FF against a reference
+# register of its own corner, and read hold there 5 to 7.7 ps under this
+# stage's figure (s_axil_wdata[27] in the release, s_axil_awaddr[12] in the
+# derivative), so the last hold repair keeps 14 ps.
+set eco_hold_margin 14
 set eco_setup_margin 5
 set eco_setup_moves {size vt_swap}
 set eco_shift_sdc constraints/bms_top.shift.sdc

@@ -2,11 +2,10 @@
 # Each mode's constraints with every port reference resolved to a register pin, so that they read
 # without the sign-off helper. The register nearest the mean arrival differs between SS and FF,
 # so each corner has a file of its own.
-# The hand-off is that of release 1.2: the top as the revision 2 ECO left it, with the lane of
-# release 1.1, timed by the ECO's sign-off and its own flat timing.
-HANDOFF_TOP_DIR ?= $(BUILD)/eco/bms_top/eco
-HANDOFF_SIGNOFF_NAME ?= bms_top_eco
-HANDOFF_TIMING_DIR ?= $(BUILD)/timing_eco
+# The hand-off is that of the build's routed top, timed by its sign-off and its own flat timing.
+HANDOFF_TOP_DIR ?= $(BUILD)/bms_top/final
+HANDOFF_SIGNOFF_NAME ?= bms_top
+HANDOFF_TIMING_DIR ?= $(BUILD)/timing
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF

@@ -1,12 +1,9 @@
 # FLAT TIMING
-# The release's top and the top that the revision 2 ECO left are timed alike, each with the
-# lanes of the release.
+# The top with the lanes of its own build.
 TIMING_DIR ?= $(BUILD)/timing
 TIMING_LANE_DIR ?= $(BUILD)/bms_lane/final
 TIMING_TOP_DIR ?= $(BUILD)/bms_top/final
 TIMING_TOP_SPEF ?= $(BUILD)/bms_top/$(FINAL_INPUT_bms_top)/bms_top.spef
-ECO_TIMING_DIR := $(BUILD)/timing_eco
-ECO_TIMING_TOP_DIR := $(BUILD)/eco/bms_top/eco
 TIMING_MODES := func shift
 TIMING_CORNERS := SS FF
 
@@ -44,19 +41,14 @@ $(3)/summary_$(1)_$(2).rpt: scripts/flat_timing.tcl constraints/bms_top.$(1).sdc
 endef
 
 $(foreach corner,$(TIMING_CORNERS),\
-  $(eval $(call clock_report,$(corner),$(TIMING_DIR),$(TIMING_TOP_DIR),$(TIMING_TOP_SPEF)))\
-  $(eval $(call clock_report,$(corner),$(ECO_TIMING_DIR),$(ECO_TIMING_TOP_DIR),$(ECO_TIMING_TOP_DIR)/bms_top.spef)))
+  $(eval $(call clock_report,$(corner),$(TIMING_DIR),$(TIMING_TOP_DIR),$(TIMING_TOP_SPEF))))
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
-  $(eval $(call flat_timing,$(mode),$(corner),$(TIMING_DIR),$(TIMING_TOP_DIR),$(TIMING_TOP_SPEF)))\
-  $(eval $(call flat_timing,$(mode),$(corner),$(ECO_TIMING_DIR),$(ECO_TIMING_TOP_DIR),$(ECO_TIMING_TOP_DIR)/bms_top.spef))))
+  $(eval $(call flat_timing,$(mode),$(corner),$(TIMING_DIR),$(TIMING_TOP_DIR),$(TIMING_TOP_SPEF)))))
 
 # TARGETS
-.PHONY: clock-report flat-timing eco-clock-report eco-flat-timing
+.PHONY: clock-report flat-timing
 clock-report: $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/clock_$(corner).rpt)
-eco-clock-report: $(foreach corner,$(TIMING_CORNERS),$(ECO_TIMING_DIR)/clock_$(corner).rpt)
 
 flat-timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/summary_$(mode)_$(corner).rpt))
 	cat $^
 
-eco-flat-timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(ECO_TIMING_DIR)/summary_$(mode)_$(corner).rpt))
-	cat $^

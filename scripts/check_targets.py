@@ -10,7 +10,7 @@ FILL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 
 
-# Keys of the figures in signoff/pending, where a target that is not met yet stands with its reason.
+# Keys of the figures in tb/pending, where a target that is not met yet stands with its reason.
 KEYS = {
     "utilization after placement": "targets-lane-utilization",
     "aspect": "targets-aspect",
@@ -60,7 +60,7 @@ class Table:
         print(f"{'section':<12}{'figure':<44}{'value':<22}{'target':<26}verdict")
         for section, figure, value, target, verdict in self.rows:
             print(f"{section:<12}{figure:<44}{value:<22}{target:<26}{verdict}")
-        print(f"{len(self.rows)} figures, {self.failed} failed, {self.open} open in signoff/pending")
+        print(f"{len(self.rows)} figures, {self.failed} failed, {self.open} open in tb/pending")
 
 
 def level_cells(design, sizes, classes):
@@ -96,7 +96,7 @@ def main():
     parser.add_argument("--top", required=True, help="final DEF of the top")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro")
     parser.add_argument("--lane-count", type=int, default=8)
-    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--pending", default="tb/pending", help="list of open items")
     parser.add_argument("--suffix", default="", help="of this build's keys in the list of open items, e.g. -h16")
     parser.add_argument("--lane-estimate", type=int, help="the requirements' estimate of a lane's cells")
     args = parser.parse_args()

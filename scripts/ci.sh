@@ -21,30 +21,26 @@ step() {
 }
 
 # SOURCES AND QUICK CHECKS
+# The bench and the noise sweep run in the patched copy of the sources.
 quick_checks() {
   step model python3 -m pytest -q tests/test_model.py
-  step bench_four_state make -f tools/bench.mk bench-sim
-  step reset_four_state make -f tools/checks.mk check-four-state
-  step noise_sweep make -f tools/noise.mk noise-sweep
+  step sources make sources vectors
+  step patched_model sh -c 'cd build/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
+  step bench_four_state make -C build/src -f "$PWD/tools/bench.mk" bench-sim BENCH_DIR="$PWD/build/bench"
+  step reset_four_state make -f tools/checks.mk check-four-state FOUR_STATE_RTL=build/src/rtl
+  step noise_sweep make -C build/src -f "$PWD/tools/noise.mk" noise-sweep NOISE_DIR="$PWD/build/noise"
   step lock signoff lock
-  step eco_sources make eco-src
-  step eco_model sh -c 'cd build/eco/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
-  step eco_scripts python3 -m pytest -q -p no:cacheprovider tests/test_def_nets.py tests/test_eco_thin_hold.py \
-    tests/test_eco_variants.py
+  step scripts python3 -m pytest -q -p no:cacheprovider tests/test_eco_variants.py tests/test_derivative_package.py
   step eco_variants make eco-variants
-  step h16_package python3 -m pytest -q -p no:cacheprovider tests/test_derivative_package.py
   step h16_sources make h16-sources h16-vectors
   step h16_four_state make -f tools/checks.mk check-four-state FOUR_STATE_RTL=build/h16/src/rtl CHECK_DIR=build/h16/checks
 }
 
-# SIGN-OFF, FUNCTION OF EVERY BUILD
+# SIGN-OFF, FUNCTION OF BOTH BUILDS
 release_group() {
   step top_function signoff run signoff/bms_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_top_function
   step lane_function signoff run signoff/bms_lane.toml --only lock,design,bench -j 4 --out build/ci/signoff_lane_function
   step h16_lane_function signoff run signoff/bms_lane_h16.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_h16_lane_function
-}
-eco_group() {
-  step eco_function signoff run signoff/bms_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_eco_function
 }
 h16_group() {
   step h16_function signoff run signoff/bms_top_h16.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_h16_function
@@ -66,7 +62,7 @@ flow_group() {
 # The groups share no build folder, so they run side by side, and each
 # prints its verdicts to a file of its own.
 quick_checks | tee build/ci/quick.out
-groups="release_group eco_group h16_group flow_group"
+groups="release_group h16_group flow_group"
 pids=""
 for group in $groups; do
   $group > build/ci/$group.out 2>&1 &
@@ -86,4 +82,4 @@ started=$(wc -l < build/ci/started.list)
 passed=$(cat $outputs | grep -c "^PASS [a-z0-9_]* (")
 failed=$(cat $outputs | grep -c "^FAIL [a-z0-9_]* (")
 echo "$passed passed, $failed failed, $started started"
-[ "$failed" -eq 0 ] && [ "$passed" -eq "$started" ] && [ "$passed" -eq 26 ] && [ "$group_failures" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$started" ] && [ "$passed" -eq 24 ] && [ "$group_failures" -eq 0 ]

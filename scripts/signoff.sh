@@ -1,7 +1,7 @@
 #!/bin/bash
-# Builds both levels to GDS, the revision 2 ECO on the top and the hand-off, and the derivative at
-# 16 hypotheses per pass with its hand-off, runs the sign-off command on each of the five levels in
-# turn and then the project's own checks, and fails at the end if any part failed.
+# Builds both levels of both builds to GDS from the patched sources, runs the sign-off command on
+# each of the four levels in turn, then the hand-offs and the project's own checks, and fails at
+# the end if any part failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
@@ -29,46 +29,35 @@ step() {
 }
 
 # LAYOUT
-# Release 1.1 of both levels, then the revision 2 ECO on its routed top, then the derivative.
+# The release at 12 hypotheses per pass, then the derivative at 16.
 step layout make lane-final top-final
-step release_unchanged sha256sum -c runs/release_1.1.sha256
-step eco make eco
 step h16_layout make h16-lane-final h16-top-final
 
 # SIGN-OFF COMMAND, ONE LEVEL AT A TIME
 step signoff_lane signoff run signoff/bms_lane.toml -j "$jobs" $record
 step signoff_top signoff run signoff/bms_top.toml -j "$jobs" $record
-step signoff_top_eco signoff run signoff/bms_top_eco.toml -j "$jobs" $record
 step signoff_lane_h16 signoff run signoff/bms_lane_h16.toml -j "$jobs" $record
 step signoff_top_h16 signoff run signoff/bms_top_h16.toml -j "$jobs" $record
 
 # OWN TIMING
 step clock_report make -k clock-report
 step flat_timing make -k -j2 flat-timing
-step eco_clock_report make -k eco-clock-report
-step eco_flat_timing make -k -j2 eco-flat-timing
 step h16_clock_report make -k h16-clock-report
 step h16_flat_timing make -k -j2 h16-flat-timing
 
 # HAND-OFF
-# Release 1.2, from the ECO's top. Its constraints are timed afresh and compared with that top's
-# sign-off and flat timing.
+# Each build's constraints are timed afresh and compared with its top's sign-off and flat timing.
 step handoff make -j3 handoff
-# Release 1.3 adds the derivative's, from its own top, timed the same way.
 step h16_handoff make -j3 h16-handoff
 
 # OWN CHECKS
-step top_equivalence make top-equivalence
-step eco_equivalence make eco-equivalence
+step vectors make vectors
+step four_state make -f tools/checks.mk check-four-state FOUR_STATE_RTL=build/src/rtl
+step equivalence make lane-equivalence top-equivalence LANE_EQUIVALENCE_STAGE=final
 step targets make targets
-step eco_targets make eco-targets
 step floorplan make lane-place top-place
-step eco_floorplan make eco-floorplan
-step eco_wires make eco-wires
 step scan_shift make -f tools/checks.mk check-scan-shift \
   SCAN_LANE_NETLIST=build/bms_lane/final/bms_lane.v SCAN_TOP_NETLIST=build/bms_top/final/bms_top.v
-step eco_scan_shift make -f tools/checks.mk check-scan-shift-chip CHECK_DIR=build/eco/checks \
-  SCAN_LANE_NETLIST=build/bms_lane/final/bms_lane.v SCAN_TOP_NETLIST=build/eco/bms_top/eco/bms_top.v
 step cell_account make cell-account
 step pictures make pictures
 

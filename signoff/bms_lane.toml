@@ -1,5 +1,7 @@
+# The lane at 12 hypotheses per pass, from the patched sources, which make sources writes to
+# build/src with this design description.
 include = ["signoff/bms_lane.limits.toml", "signoff/bms_lane.common.toml"]
-design = "designs/bms_lane.json"
+design = "build/bms_lane.json"
 
 [files]
 synth = "build/bms_lane/synth/bms_lane.v"

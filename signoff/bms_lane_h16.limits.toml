@@ -1,5 +1,5 @@
 # Lane partition of the derivative at 16 hypotheses per pass. The same bars as the
-# released lane; the outline goal follows the derivative's first synthesis.
+# released lane; the outline goal is the derivative's outline at its first synthesis.
 kind = "block"
 kit = "asap7"
 cells = 48000
@@ -22,3 +22,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: 118.800 x 80.460 um, from 58% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 9559

@@ -1,5 +1,4 @@
-# The lane of the release at 12 hypotheses per pass, hardened, as the release's top and the
-# revision 2 ECO's top take it.
+# The lane at 12 hypotheses per pass, hardened, as the top takes it.
 [[macro]]
 name = "bms_lane"
 lef = "build/bms_lane/final/bms_lane.lef"

@@ -1,5 +1,7 @@
+# The top at 12 hypotheses per pass, from the patched sources, which make sources writes to
+# build/src with this design description.
 include = ["signoff/bms_top.limits.toml", "signoff/bms_top.common.toml", "signoff/bms_top.lane.toml"]
-design = "designs/bms_top.json"
+design = "build/bms_top.json"
 patience = 3
 
 [files]

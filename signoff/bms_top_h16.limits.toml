@@ -1,6 +1,6 @@
 # Top of the derivative at 16 hypotheses per pass. The same bars as the released top;
 # the sweep is held to the 16,384 core cycles that the requirements give at 16 hypotheses.
-# The outline goal follows the derivative's first synthesis.
+# The outline goal is the derivative's outline at its first synthesis.
 kind = "block"
 kit = "asap7"
 cells = 32000
@@ -86,3 +86,8 @@ min = 1024
 figure = "sweep_cycles_per_pass"
 value = "bench_sweep_cycles / bench_sweep_passes"
 max = 256
+
+# Outline at RTL freeze: 552.096 x 275.940 um, the 2:1 rectangle around two rows of four lanes and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 152346

@@ -1,4 +1,4 @@
-# The derivative's top at 16 hypotheses per pass, from the revision 2 sources with the generated
+# The derivative's top at 16 hypotheses per pass, from the patched sources with the generated
 # package, which make h16-sources writes to build/h16/src with this design description. Its lane is
 # the derivative's, hardened in build/h16.
 include = ["signoff/bms_top_h16.limits.toml", "signoff/bms_top.common.toml"]
