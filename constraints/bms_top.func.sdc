@@ -64,10 +64,11 @@ set_output_delay {*}$div4 -max 1464.84 [get_ports {m_axis_tdata* m_axis_tkeep* m
 set_output_delay {*}$div4 -min 0 [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tvalid m_axis_tlast}]
 
 # DIVIDER SYNC
-# div_sync comes from the chip's divider sync register near the clock root, which launches about when
-# this block's clk_core pin sees the edge. The budget counts from the mean arrival at the registers
-# (about 450 ps after the pin), but div_sync ends at the divider flops on the early branch at about
-# 60 ps, so only 10% of the period is given to the chip side.
+# div_sync ends at the divider flops on their early branch and at the core domain's copy of the phase
+# and the phase-moved bit on the balanced tree. Both groups take the pulse on the same edge only if the
+# pin changes between the mean clk_core arrival and 81.38 ps after it, so these two delays are the window
+# the chip must meet. An early launch near the chip's clock root is not allowed, since it would load the
+# phase copy a core cycle ahead of the dividers.
 set_input_delay {*}$core -max 81.38 [get_ports div_sync]
 set_input_delay {*}$core -min 0 [get_ports div_sync]
 

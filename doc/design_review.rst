@@ -457,18 +457,21 @@ derivative's own runs found four more (H1 to H4).
      - ``goals`` of ``bms_top_h16`` (runs r18 and r19).
    * - H1
      - The locked testbench leaves five lane mutants alive at 16 hypotheses,
-       25 of 30 caught against the bar of 26. Three change a port for a
-       legal input that it never applies: a clip in one correlator's Q
-       alone (correlators 13 and 2 in the draw) and an estimate start that
-       meets a one-cycle reset.
+       25 of 30 caught against the bar of 26. Two change a port for a legal
+       input that it never applies, a clip in one correlator's Q alone
+       (correlators 13 and 2 in the draw). A third changes a port only when
+       an estimate start meets a one-cycle core reset, which is not a legal
+       input, since each reset pin must be held low for at least three
+       cycles of its domain's clock.
      - medium
      - A lane-level testbench of the derivative's own,
        ``tests/lane_h16_tb.sv``, written from the specification, with a
        clip in each correlator's I and Q alone, field writes amid bus noise,
        and resets that meet an estimate start or a sweep.
-     - Mutants of ``bms_lane_h16``: 28 of 30, 20 of 20 in control logic. A
-       release run counts the locked testbench alone (25 of 30), listed in
-       ``signoff/pending``.
+     - Mutants of ``bms_lane_h16``: 28 of 30, 20 of 20 in control logic.
+       The estimate start mutant is caught by a one-cycle reset at the lane
+       pins, outside what the interface allows. A release run counts the
+       locked testbench alone (25 of 30), listed in ``signoff/pending``.
    * - H2
      - Capture SRAM 3's clock pin lies 61 um from its register leaf, and its
        clock slew at TT came to 59.9 ps on the router's extraction, against

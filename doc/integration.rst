@@ -338,14 +338,35 @@ Divider sync
   that samples the pulse high is a rising edge of both divided clocks.
 * A ``div_sync`` outside reset that moves the phase sets ``STATUS`` bit 3.
   Software should treat that as a fault of the chip's divider sync.
-* ``div_sync`` ends at the two divider flops, which are clocked 25.5 and
-  73.4 ps after the pin at SS in run r12, not at the balanced tree, so its
-  budget is small. The pin must see the new value no later than 81.4 ps after
-  the mean ``clk_core`` arrival (484.8 ps after the pin edge at SS, 334.0 ps
-  at FF, in run r12),
-  and no earlier than that mean arrival. The chip's divider
-  sync register should sit near its clock root and launch at about the time
-  the block's ``clk_core`` pin sees the edge.
+* ``div_sync`` ends at two groups of flops. The two divider flops sit on
+  their early branch of ``clk_core`` (25.5 and 73.4 ps after the pin at SS
+  in run r16). The core domain's copy of the phase and its phase-moved bit
+  sit on the balanced tree. Both groups take the pulse on the same core
+  edge only if the pin changes inside a window that runs from the mean
+  ``clk_core`` arrival at the registers to 81.4 ps after it. That window is
+  the chip's requirement, and the port budget below gives it. The mean
+  arrivals in the table are those of the sign-off timer.
+* A ``div_sync`` that changes before the window, for example one launched
+  near the chip's clock root, reaches the phase copy one core edge ahead of
+  the divider flops. The copy then runs a core cycle ahead of the divided
+  clocks, every transfer between the core and a divided clock is off by a
+  cycle, and the report stream repeats records.
+
+.. list-table:: ``div_sync`` window after the ``clk_core`` pin edge (ps)
+   :header-rows: 1
+
+   * - build
+     - run
+     - SS
+     - FF
+   * - release 1.2, 12 hypotheses
+     - r12, tree kept in r16
+     - 403.4 to 484.8
+     - 252.6 to 334.0
+   * - derivative, 16 hypotheses
+     - r19
+     - 409.4 to 490.8
+     - 249.8 to 331.2
 
 Port budgets and exceptions
 ---------------------------
@@ -483,6 +504,9 @@ Resets
 * The three resets are asynchronous at the pins and synchronized inside for
   both edges. A domain sees its reset two of its own clock edges after the pin
   changes. Each reset can be asserted alone, and the clocks keep running.
+* Hold each reset pin low for at least three cycles of its domain's clock.
+  The pins are sampled on that clock for assertion too, so a shorter pulse
+  can be missed or give a reset of one cycle.
 * At power-up, start ``clk_core`` with all three resets asserted and
   ``scan_mode`` and ``scan_en`` low. Pulse ``div_sync`` while the resets are
   still asserted, then release them. The bench waits 6 core cycles before the

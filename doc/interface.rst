@@ -108,7 +108,8 @@ Top ports
 The REs of one beat are RE a and RE b. Each may belong to any lane. Both REs
 of a beat belong to the symbol given by ``re_slot`` and ``re_symbol``, and
 the REs of one lane arrive in ascending subcarrier order within a symbol.
-These two rules are integration requirements on the FFT block.
+When both REs of a beat belong to one lane, RE a is the earlier. These rules
+are integration requirements on the FFT block.
 
 Register map
 ------------
@@ -166,8 +167,8 @@ Global registers
      - ``IRQ_STATUS``
      - W1C
      - [7:0] sweep done per lane, [8] estimate done, [9] measurement done,
-       [10] peak scan done, [11] error (any refused command, overrun,
-       abort, order error or saturation)
+       [10] peak scan done, [11] error (every refused command, and a rise
+       of any other error bit, see Interrupts)
    * - 0x0018
      - ``ERROR_SUMMARY``
      - RO
@@ -178,16 +179,16 @@ Global registers
 The error bits that ``ERROR_SUMMARY`` gathers are those whose setting
 raises ``IRQ_STATUS`` [11]:
 
-=================  ===============================================
-register           error bits
-=================  ===============================================
-``LANE_STATUS``    [6] lane saturation, [7] lane command error,
-                   [11] overrun, [12] order error, [13] capture
-                   aborted, [14] command refused
-``CARRIER_STATUS`` [2] metric saturation, [3] command refused
-``EST_STATUS``     [2] refused
-``MEAS_STATUS``    [2] refused
-=================  ===============================================
+===================  ===============================================
+register             error bits
+===================  ===============================================
+``LANE_STATUS``      [6] lane saturation, [7] lane command error,
+                     [11] overrun, [12] order error, [13] capture
+                     aborted, [14] command refused
+``CARRIER_STATUS``   [2] metric saturation, [3] command refused
+``EST_STATUS``       [2] refused
+``MEAS_STATUS``      [2] refused
+===================  ===============================================
 
 Each bit of ``ERROR_SUMMARY`` is the OR of its unit's error bits as a read
 of that unit's status register would return them at the same time. It is
@@ -252,7 +253,8 @@ Lane L (0 to 7) has its registers at 0x0100 + 0x40 L.
    * - 0x20
      - ``LANE_STATUS``
      - RO
-     - [0] lane ready, [1] armed, [2] sweeping, [3] estimating,
+     - [0] lane ready, [1] armed (the seeds of the last arm are ready;
+       kept through a release), [2] sweeping, [3] estimating,
        [4] sweep done, [5] estimate done, [6] lane saturation,
        [7] lane command error, [9:8] capture state (0 free, 1 armed,
        2 capturing, 3 held), [11] overrun, [12] order error,
@@ -261,11 +263,11 @@ Lane L (0 to 7) has its registers at 0x0100 + 0x40 L.
      - ``SWEEP_CYCLES``
      - RO
      - core cycles from the first to the last capture read of the last
-       sweep
+       sweep (reset 0, and 0 after a core reset)
    * - 0x28
      - ``SWEEP_PASSES``
      - RO
-     - passes of the last sweep
+     - passes of the last sweep (reset 0, and 0 after a core reset)
    * - 0x2C
      - ``LANE_CLEAR``
      - CMD
@@ -301,8 +303,10 @@ Carrier C (0 to 3) has its registers at 0x0400 + 0x20 C. Its lanes are
      - ``CARRIER_STATUS``
      - RO
      - [0] clearing, [1] peak scan pending or running, [2] metric
-       saturation (sticky), [3] command refused (sticky), [4] buffer
-       overflow (sticky), [26:16] detections of the last scan
+       saturation (sticky, set when a sum passes 2^32 - 1, kept by a metric
+       clear), [3] command refused (sticky), [4] buffer overflow (sticky),
+       [26:16] detections of the last scan (reset 0, and 0 after a core
+       reset)
 
 Estimation and measurement registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,6 +322,7 @@ Estimation and measurement registers
      - ``EST_CFG``
      - RW
      - [9:0] ID, [17:16] carrier, [27:24] resource slot r (0 to 11)
+       (reset 0)
    * - 0x0604
      - ``EST_CMD``
      - CMD
@@ -327,12 +332,13 @@ Estimation and measurement registers
      - RO
      - [0] busy, [1] done (sticky until the next start), [2] refused
        (sticky until the next accepted start), [3] overflow (more than
-       140 estimates), [15:8] estimates per antenna n of the last estimate,
-       at most 140
+       140 estimates on either antenna, cleared at the next accepted start),
+       [15:8] n of the last completed estimate, the smaller of the two
+       antennas' counts, at most 140 (reset 0, and 0 after a core reset)
    * - 0x0610
      - ``MEAS_CFG``
      - RW
-     - [3:0] resource slot r, [11:8] partner slot r2, [16] TRS
+     - [3:0] resource slot r, [11:8] partner slot r2, [16] TRS (reset 0)
    * - 0x0614
      - ``MEAS_CMD``
      - CMD
@@ -348,9 +354,10 @@ Interrupts
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit of
 ``IRQ_ENABLE`` is set. A bit of ``IRQ_STATUS`` is set by its event and stays
-set until it is written with 1. Bit 11 is set when any error bit of the
-table above goes from 0 to 1. It says only that an error arose somewhere,
-and clearing it leaves the error bits as they are.
+set until it is written with 1. Bit 11 is set by every refused command,
+and when any other error bit of the table goes from 0 to 1. It says only
+that an error arose somewhere, and clearing it leaves the error bits as
+they are.
 
 In revision 2, an interrupt handler finds the unit that raised bit 11 in
 three reads:
@@ -364,8 +371,9 @@ three reads:
    accepted start.
 
 The bit of ``ERROR_SUMMARY`` falls once the unit's error bits are clear, so
-a second read of it shows any unit that is still in error. An error that
-arises after step 1 sets bit 11 again.
+a second read of it shows any unit that is still in error. A command
+refused after step 1, or another error bit that goes from 0 to 1 after it,
+sets bit 11 again.
 
 A reset of one domain can leave error bits set without a rise of bit 11: an
 abort that the reset itself sets, or a kept bit from before it, may fall in
@@ -377,11 +385,13 @@ eight ``LANE_STATUS``, the four ``CARRIER_STATUS``, ``EST_STATUS`` and
 Commands and their conditions
 -----------------------------
 
-A command is taken in the core domain a few cycles after its write is
-answered. A command whose condition does not hold is refused: it has no
-effect and sets the refused bit that its row names. The write is still
-answered OKAY. While the lane configuration sync runs (``STATUS`` bit 2),
-every write to a command register is answered SLVERR and has no effect.
+A command takes effect at most 8 core cycles after its write is answered,
+and by then the status registers show it. A read that follows the write
+waits until the core domain has finished with the command, so it returns
+the status after it. A command whose condition does not hold is refused:
+it has no effect and sets the refused bit that its row names. The write is
+still answered OKAY. While the lane configuration sync runs (``STATUS`` bit
+2), every write to a command register is answered SLVERR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +404,8 @@ every write to a command register is answered SLVERR and has no effect.
      - lane latches its configuration and computes its seeds, router
        latches the capture window, capture state armed
    * - lane start sweep
-     - capture state held, lane armed and idle, no clear or peak scan of
-       the lane's carrier pending or running
+     - capture state held, lane armed (``LANE_STATUS`` [1]) and idle, no
+       clear or peak scan of the lane's carrier pending or running
      - sweep of all 1,024 IDs into the carrier's hypothesis buffer
    * - lane release
      - capture state armed or held, lane idle
@@ -406,11 +416,14 @@ every write to a command register is answered SLVERR and has no effect.
      - all 1,024 metrics set to 0
    * - carrier peak scan
      - no clear running, neither lane sweeping, no scan of the carrier
-       pending
-     - scan queued, scans run one carrier at a time in carrier order
+       pending or running
+     - scan queued. Queued scans run one carrier at a time, round robin
+       from the carrier after the last one scanned, so a queued scan waits
+       at most for the scans of the other three carriers.
    * - estimate start
-     - no estimate running, both lanes of the carrier held, armed and
-       idle, r at most 11
+     - no estimate running, no measurement running whose slot r, or
+       partner slot r2 when TRS, is the estimate's slot, both lanes of the
+       carrier held, armed and idle, r at most 11
      - estimate on both lanes, written to resource slot r
    * - measurement start
      - no measurement or estimate running, r and r2 at most 11
@@ -418,7 +431,36 @@ every write to a command register is answered SLVERR and has no effect.
 
 A configuration write takes effect in the lane at its next arm. The
 capture window, the seeds, the sweep and any later estimate of the held
-symbol all use the configuration latched at that arm.
+symbol all use the configuration latched at that arm. A scan compares with
+``THRESHOLD`` as it reads when the scan starts.
+
+The work that a clear, an estimate or a measurement starts ends within the
+bounds below, counted in core cycles from the answer to its write. W is the
+number of words that a lane reads, ceil(``re_count`` / 2) or 1 for an
+``re_count`` of 0, and the larger of the two lanes' for an estimate. n is
+the count of the measured slot r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - end
+     - at most
+   * - carrier clear
+     - ``CARRIER_STATUS`` [0] low
+     - 270
+   * - estimate start
+     - ``EST_STATUS`` [1] set, ``LANE_STATUS`` [3] low on both lanes
+     - W + 48, whatever ``est_segment``
+   * - measurement start
+     - ``MEAS_STATUS`` [1] set
+     - 34 n + 220, or 44 n + 280 for TRS
+
+The measurement bound holds while the report FIFO has room. An estimate
+that runs during a measurement stalls its reads, and delays it by at most
+the estimate's own bound. The bound of a sweep is given in the
+specification (Olallie-BMS specification, section Lane partition), and
+that of a scan with no detection under Report records.
 
 Capture
 -------
@@ -428,11 +470,12 @@ with the armed slot and symbol. The capture starts with the RE at
 ``sc_first`` and takes every RE ``comb`` subcarriers on, until
 ``re_count`` REs are written, when the state becomes held.
 
-* If the first RE of the armed slot and symbol that arrives for the lane
-  has a subcarrier above ``sc_first``, the whole symbol is dropped, the
+* If the first RE of the armed slot and symbol at or above ``sc_first``
+  that arrives for the lane is above it, the whole symbol is dropped, the
   overrun bit is set and the state returns to free.
 * An RE of the lane whose subcarrier is not above the previous one of the
-  same symbol sets the order error bit and is not captured.
+  same symbol sets the order error bit and is not captured. The order check
+  applies while the lane is armed or capturing.
 * If an RE of the lane arrives for another slot or symbol before the
   capture is complete, the capture is aborted: the abort bit is set and the
   state returns to free.
@@ -468,7 +511,11 @@ Shared resources
   carrier is pending or running.
 * Estimate store. One estimate runs at a time. The estimate of slot r is
   written to estimate SRAM r mod 4. A measurement reads the store only when
-  no estimate runs.
+  no estimate runs. An estimate into a slot that a running measurement
+  reads (its r, or its r2 when TRS) is refused and sets ``EST_STATUS``
+  [2], so the record comes from the estimates that the slots held when the
+  measurement started. An estimate into another slot can start during a
+  measurement, whose reads then wait for it to end.
 * Report FIFO. Records from the peak scan and the measurement engine are
   queued whole. When both offer a record in one cycle, the peak scan goes
   first. The peak scan stalls while the FIFO is full, and the measurement
@@ -516,6 +563,9 @@ Resets
 Each reset alone leaves the clocks running and in phase, since the divider
 flops take no functional reset. A reset is seen by its own domain two of
 its clock edges after the pin changes, for assertion and release alike.
+Hold each reset pin low for at least three cycles of its domain's clock.
+The pins are sampled on that clock for assertion too, so a shorter pulse
+can be missed or give a reset of one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -544,9 +594,9 @@ its clock edges after the pin changes, for assertion and release alike.
      - ``tvalid`` low, div4 buffer emptied; no record is cut that the
        receiver, reset with ``rst_div4_n``, has begun to take
    * - lanes
-     - reset, lane ready low until release
-     - lane configuration rewritten from the reset register file after
-       release
+     - reset, capture state free, lane ready low until release
+     - an armed or held capture is kept, lane configuration rewritten from
+       the reset register file after release
      - no effect
 
 After a release of ``rst_core_n`` or ``rst_div2_n``, the lane

@@ -17,7 +17,8 @@ arithmetic, the microarchitecture, the clocking and the floorplan.
 Normal operation
 ----------------
 
-For each lane, software:
+Before the first sweep of a carrier, software clears the carrier's metrics.
+Then, for each lane, software:
 
 #. writes the lane's configuration (slot, symbol, first subcarrier, comb
    step, RE count, sequence offset m0, segment lengths and scale),
@@ -125,7 +126,9 @@ scale shift S (0 to 20):
 for I and Q alike. In a sweep the segment energy is e = yI^2 + yQ^2 (at most
 2^31), and the pass energy of the hypothesis is the sum of its segment
 energies, saturated at 2^32 - 1 with the sticky flag. In an estimate the
-estimate is the pair (yI, yQ).
+estimate is the pair (yI, yQ). The sticky flag (lane saturation) counts
+only IDs 0 to 1,023. Hypotheses past ID 1,023 in the last pass are not part
+of the sweep and set no flag.
 
 Metrics and detection
 ~~~~~~~~~~~~~~~~~~~~~
@@ -133,9 +136,10 @@ Metrics and detection
 The hypothesis buffer of carrier c holds one 32-bit metric for each ID.
 Each pass energy of lane 2c or 2c + 1 is added into its ID's metric,
 saturating at 2^32 - 1 with a sticky flag of the carrier. A clear sets all
-1,024 metrics to zero. The peak scan reports every ID whose metric is
-strictly greater than the carrier's threshold, in ascending ID order, and
-then an end-of-scan record with the number of detections.
+1,024 metrics to zero. Metrics are undefined after power-up and after a
+core reset until the carrier is cleared. The peak scan reports every ID
+whose metric is strictly greater than the carrier's threshold, in ascending
+ID order, and then an end-of-scan record with the number of detections.
 
 With noise or a wrong ID at -12 dBFS, the unscaled energy of a 12-RE
 segment is near 2^30.6, so the 42 segments of one pass sum near 2^36 and
@@ -149,8 +153,9 @@ Estimates and measurement
 An estimate runs one ID in correlator 0 of both lanes of one carrier. Its
 segment is one RB pair (``est_segment`` words), and each segment gives one
 LS estimate h(a, k) for antenna a and RB pair k. At most 140 estimates per
-antenna are kept. The measurement of a resource with n estimates per antenna
-forms, over both antennas:
+antenna are kept. A core reset leaves every resource slot with n = 0. The
+measurement of a resource with n estimates per antenna forms, over both
+antennas:
 
 .. code-block:: text
 
@@ -165,7 +170,7 @@ and reports
 
 .. code-block:: text
 
-   rsrp   = floor(P / (2n))                          saturated to 32 bits
+   rsrp   = floor(P / (2n))  if n >= 1, else 0       saturated to 32 bits
    noise  = floor(D / (4(n - 1)))  if n >= 2, else 0 saturated to 32 bits
    signal = rsrp - noise           if rsrp > noise, else 0
    sinr   = floor(signal * 256 / noise)  if noise > 0, else 2^32 - 1
