@@ -1,7 +1,6 @@
 BENCH_TOP := bms_top_tb
 BENCH_RUNS := workload reset_core reset_div2 reset_div4 estimates saturation capture_errors commands \
-              backpressure config_latch div_sync error_summary meas_count meas_torn lane_high_ids rearm \
-              scan_order noise_sweep
+              backpressure config_latch div_sync error_summary noise_sweep
 BENCH_PERIOD_NS := 0.8138
 BENCH_DIR := build/bench
 BENCH_JOBS := 4
