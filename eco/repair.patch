@@ -1,39 +1,3 @@
-diff --git a/designs/bms_lane.json b/designs/bms_lane.json
-index f853b73..249dbd6 100644
---- a/designs/bms_lane.json
-+++ b/designs/bms_lane.json
-@@ -64,7 +64,12 @@
-       "+test=commands",
-       "+test=backpressure",
-       "+test=config_latch",
--      "+test=div_sync"
-+      "+test=div_sync",
-+      "+test=meas_count",
-+      "+test=meas_torn",
-+      "+test=lane_high_ids",
-+      "+test=rearm",
-+      "+test=scan_order"
-     ]
-   },
-   "spec": "doc/plan.rst",
-diff --git a/designs/bms_top.json b/designs/bms_top.json
-index 550d227..398b069 100644
---- a/designs/bms_top.json
-+++ b/designs/bms_top.json
-@@ -81,7 +81,12 @@
-       "+test=backpressure",
-       "+test=config_latch",
-       "+test=div_sync",
--      "+test=error_summary"
-+      "+test=error_summary",
-+      "+test=meas_count",
-+      "+test=meas_torn",
-+      "+test=lane_high_ids",
-+      "+test=rearm",
-+      "+test=scan_order"
-     ]
-   },
-   "spec": "doc/plan.rst",
 diff --git a/model/bms_model.py b/model/bms_model.py
 index bcd691e..0965dd3 100644
 --- a/model/bms_model.py
@@ -360,7 +324,7 @@ index 7a7e1fd..965abe4 100644
      .phase_moved(phase_moved),
      .cfg_sc_first(cfg_sc_first),
 diff --git a/tb/bms_top_tb.sv b/tb/bms_top_tb.sv
-index 13ff3af..cbf395b 100644
+index 13ff3af..26033df 100644
 --- a/tb/bms_top_tb.sv
 +++ b/tb/bms_top_tb.sv
 @@ -1,4 +1,4 @@
@@ -369,7 +333,121 @@ index 13ff3af..cbf395b 100644
  `timescale 1ns/1ps
  
  module bms_top_tb;
-@@ -2638,6 +2638,443 @@ module bms_top_tb;
+@@ -142,7 +142,12 @@ module bms_top_tb;
+   // RUN STATE
+   string test_name = "workload";
+   int failures = 0;
++  int part_failures = 0;
++  string part_label = "";                  // folded test, empty in the run's own part
+   int unsigned watchdog_cycles = 400000;
++  int unsigned watchdog_start = 0;
++  int unsigned own_cycles = 0;             // length of the run's own part
++  event part_expired;
+   bit finishing = 1'b0;
+ 
+   realtime period_ns = 0.8138;
+@@ -166,14 +171,15 @@ module bms_top_tb;
+   // FAILURE AND END OF RUN
+   function automatic void fail(input string reason);
+     failures++;
+-    $display("BENCH FAIL %s: %s (core cycle %0d)", test_name, reason, core_cycle);
+-    if (failures >= 25) finish_run();
++    part_failures++;
++    $display("BENCH FAIL %s: %s%s (core cycle %0d)", test_name, part_label, reason, core_cycle);
++    if (part_failures >= 25) finish_run();
+   endfunction
+ 
+   function automatic void finish_run();
+     if (finishing) return;
+     finishing = 1'b1;
+-    $display("FIGURE cycles %0d", core_cycle);
++    $display("FIGURE cycles %0d", own_cycles > 0 ? own_cycles : core_cycle);
+     if (failures == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %s: %0d checks failed", test_name, failures);
+     $finish;
+@@ -229,10 +235,17 @@ module bms_top_tb;
+     end
+   end
+ 
++  // A folded test that runs out of time is stopped, and the run goes on with the next one.
+   always @(core_drive_ev) begin
+-    if (core_cycle > watchdog_cycles) begin
++    if (core_cycle - watchdog_start > watchdog_cycles) begin
+       fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+-      finish_run();
++      if (part_label == "") begin
++        finish_run();
++      end else begin
++        watchdog_start = core_cycle;
++        watchdog_cycles = 400000;
++        -> part_expired;
++      end
+     end
+   end
+ 
+@@ -860,6 +873,61 @@ module bms_top_tb;
+       wait_for(STATUS_ADDR, 32'h7, 32'h3, 400, "ready after power-up");
+     endtask
+ 
++    // FOLDED TESTS
++    // A test folded into another run starts from a fresh power-up with its own watchdog budget
++    // and with the bench state that a run of its own would start with.
++    task power_cycle(input string part, input int unsigned budget);
++      @(core_drive_ev);
++      want_rst_core_n = 1'b0;
++      want_rst_div2_n = 1'b0;
++      want_rst_div4_n = 1'b0;
++      reset_assert_cycle = '{core_cycle, core_cycle, core_cycle};
++      master_in_reset = 1'b1;
++      axil_drop = 1'b1;
++      receiver_in_reset = 1'b1;
++      partial.delete();
++
++      // transfer of a stopped test
++      while (request_pending) @(div2_drive_ev);
++      axil_busy = 1'b0;
++
++      part_label = {part, ": "};
++      part_failures = 0;
++      watchdog_start = core_cycle;
++      watchdog_cycles = budget;
++      $display("note: %s from a power-up at core cycle %0d", part, core_cycle);
++
++      tready_mode = READY_HIGH;
++      tready_percent = 50;
++      bready_percent = 100;
++      rready_percent = 100;
++      beat_queue.delete();
++      beat_index = 0;
++      scan_records.delete();
++      meas_records.delete();
++      measured_config.delete();
++      measured_record.delete();
++
++      power_up();
++      identify();
++    endtask
++
++    task run_folded(input string part, input int unsigned budget);
++      power_cycle(part, budget);
++      fork
++        case (part)
++          "meas_count": run_meas_count();
++          "meas_torn": run_meas_torn();
++          "lane_high_ids": run_lane_high_ids();
++          "rearm": run_rearm();
++          "scan_order": run_scan_order();
++          default: fail($sformatf("no test named %s", part));
++        endcase
++        @(part_expired);
++      join_any
++      disable fork;
++    endtask
++
+     // The sync ends under 100 core cycles after the domain sees the release; the margin covers
+     // the reset synchronizers and the status read.
+     task wait_sync_done(input string what);
+@@ -2638,6 +2706,443 @@ module bms_top_tb;
        check_no_records("error summary");
      endtask
  
@@ -813,39 +891,28 @@ index 13ff3af..cbf395b 100644
    endclass
  
    // MAIN
-@@ -2646,7 +3083,10 @@ module bms_top_tb;
-     string base;
-     bit vectors;
-     void'($value$plusargs("test=%s", test_name));
--    vectors = test_name != "error_summary";
-+    case (test_name)
-+      "error_summary", "meas_count", "meas_torn", "lane_high_ids", "rearm", "scan_order": vectors = 1'b0;
-+      default: vectors = 1'b1;
-+    endcase
-     base = {"tests/cases/", test_name};
-     if (vectors) begin
-       $readmemh({base, ".params.hex"}, params);
-@@ -2656,6 +3096,8 @@ module bms_top_tb;
-     case (test_name)
-       "workload": watchdog_cycles = 200000;
-       "error_summary": watchdog_cycles = 80000;
-+      "rearm": watchdog_cycles = 300000;
-+      "meas_count", "meas_torn", "lane_high_ids", "scan_order": watchdog_cycles = 60000;
-       default: watchdog_cycles = 120000;
-     endcase
- 
-@@ -2676,6 +3118,11 @@ module bms_top_tb;
-       "div_sync": steps.run_div_sync();
-       "noise_sweep": steps.run_noise_sweep();
-       "error_summary": steps.run_error_summary();
-+      "meas_count": steps.run_meas_count();
-+      "meas_torn": steps.run_meas_torn();
-+      "lane_high_ids": steps.run_lane_high_ids();
-+      "rearm": steps.run_rearm();
-+      "scan_order": steps.run_scan_order();
+@@ -2679,6 +3184,21 @@ module bms_top_tb;
        default: fail($sformatf("no run named %s", test_name));
      endcase
      if (vectors && mark_count == 0) fail("no vectors read");
++    own_cycles = core_cycle;
++
++    // folded tests
++    case (test_name)
++      "estimates": begin
++        steps.run_folded("meas_count", 60000);
++        steps.run_folded("meas_torn", 60000);
++      end
++      "saturation": steps.run_folded("lane_high_ids", 60000);
++      "commands": begin
++        steps.run_folded("rearm", 300000);
++        steps.run_folded("scan_order", 60000);
++      end
++      default: ;
++    endcase
+     finish_run();
+   end
+ 
 diff --git a/tests/test_model.py b/tests/test_model.py
 index c9ea7c8..2828579 100644
 --- a/tests/test_model.py
