@@ -261,7 +261,7 @@ configuration. The table keeps the cases found and what covers each.
    * - E6
      - While ``rst_core_n`` is asserted, the unit status registers answer
        SLVERR but ``ERROR_SUMMARY`` answers OKAY with the kept router
-       flags, which the first text did not say.
+       flags, and the interface left that value unstated.
      - medium
      - The interface states the value during a core reset.
      - ``error_summary``: reads during and in the first cycle after each

@@ -330,7 +330,7 @@ Estimation and measurement registers
    * - 0x0608
      - ``EST_STATUS``
      - RO
-     - [0] busy, [1] done (sticky until the next start), [2] refused
+     - [0] busy, [1] done (sticky until the next accepted start), [2] refused
        (sticky until the next accepted start), [3] overflow (more than
        140 estimates on either antenna, cleared at the next accepted start),
        [15:8] n of the last completed estimate, the smaller of the two
@@ -346,7 +346,7 @@ Estimation and measurement registers
    * - 0x0618
      - ``MEAS_STATUS``
      - RO
-     - [0] busy, [1] done (sticky until the next start), [2] refused
+     - [0] busy, [1] done (sticky until the next accepted start), [2] refused
        (sticky until the next accepted start)
 
 Interrupts
@@ -389,9 +389,11 @@ A command takes effect at most 8 core cycles after its write is answered,
 and by then the status registers show it. A read that follows the write
 waits until the core domain has finished with the command, so it returns
 the status after it. A command whose condition does not hold is refused:
-it has no effect and sets the refused bit that its row names. The write is
-still answered OKAY. While the lane configuration sync runs (``STATUS`` bit
-2), every write to a command register is answered SLVERR and has no effect.
+it has no effect and sets the refused bit of its unit (``LANE_STATUS``
+[14], ``CARRIER_STATUS`` [3], ``EST_STATUS`` [2] or ``MEAS_STATUS`` [2]).
+The write is still answered OKAY. While the lane configuration sync runs
+(``STATUS`` bit 2), every write to a command register is answered SLVERR
+and has no effect.
 
 .. list-table::
    :header-rows: 1
