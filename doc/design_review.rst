@@ -46,7 +46,7 @@ First review of the plan
      - RE capture flops have their own target of 390 +/- 30 ps.
      - Clock report at SS (``make clock-report``). The RE capture flops
        are held off the ``clk_div2`` tree and take a branch of their own
-       from its root (run r12): 374.7 to 379.5 ps at the 106 flops.
+       from its root (run r21): 391.0 to 395.2 ps at the 106 flops.
    * - R4
      - Divider flops balanced as ordinary core sinks put the divided roots
        at 444 to 509 ps, so the RE window and the 715 ps insertion limit
@@ -54,9 +54,9 @@ First review of the plan
      - high
      - Divider flops hang on the ``clk_core`` pin buffer on a branch of
        their own, fixed beside the pin with the three clock muxes.
-     - Clock report at SS (run r12): divider flops at 25.5 and 73.4 ps,
-       divided roots at 159.3 and 184.7 ps, clk_div2 and clk_div4
-       insertion 459.3 and 435.3 ps (limit 715).
+     - Clock report at SS (run r21): both divider flops at 25.4 ps,
+       divided roots at 160.5 and 160.1 ps, clk_div2 and clk_div4
+       insertion 456.1 and 439.9 ps (limit 715).
    * - R5
      - The east lane column is 340 um from the clock pin, so a common
        target of 390 ps cannot be met with RVT clock cells.
@@ -64,8 +64,8 @@ First review of the plan
      - One common target T (about 460 ps) for all exchanging sinks, LVT
        clock buffers and gates.
      - Clock report at SS on the routed top with the routed lanes (run
-       r12): every exchanging sink at 386.8 to 423.8 ps (T = 405.3 ps),
-       lane to top skew 26.4 ps, core to divided skew at most 36.6 ps.
+       r21): every exchanging sink at 369.8 to 423.1 ps (T = 396.4 ps),
+       lane to top skew 31.4 ps, core to divided skew at most 39.6 ps.
    * - R6
      - Without scaling, a wrong ID at -12 dBFS sums near 2^37 in a pass, so
        every metric saturates and the peak scan reports all IDs or none.
@@ -140,11 +140,12 @@ First review of the plan
      - medium
      - SRAM clock pins hang on the register tree. Hold buffers are counted
        in the placed-cell figure.
-     - Clock report at SS and FF (run r12): SRAM clock pins 9.2 to
-       25.8 ps (SS) and 6.1 to 20.6 ps (FF) from the flops that drive
+     - Clock report at SS and FF (run r21): SRAM clock pins 11.3 to
+       38.1 ps (SS) and 7.3 to 27.6 ps (FF) from the flops that drive
        them, with no SRAM pin on a clock gate's net and one SRAM at most
-       on a leaf. The ECO, which pads hold in func and shift at once,
-       added 225 cells to the routed top, counted in the placed total.
+       on a leaf. The layout's last stage, which pads hold in func and
+       shift at once, adds its cells to the routed top, and they are
+       counted in the placed total.
 
 Second review of the plan
 -------------------------
@@ -221,8 +222,9 @@ configuration. The table keeps the cases found and what covers each.
      - high
      - The patch in ``eco/`` carries the RTL, model, bench and design
        description, and ``make eco-src`` applies all of it.
-     - ``bench`` of the ECO's sign-off and of CI (``eco_function``), which
-       lists ``test=error_summary``.
+     - ``bench`` of the sign-off of ``bms_top`` and ``bms_top_h16`` and of
+       CI (``top_function``, ``h16_function``), which lists
+       ``test=error_summary`` and runs in the patched copy of the sources.
    * - E2
      - Each changed data pin had a released driver with no other load. Once
        the pin moves to the new logic, the dead gates are removed, and a
@@ -231,7 +233,8 @@ configuration. The table keeps the cases found and what covers each.
      - The ECO stage writes the removed and resized cells, and
        ``make eco-frozen`` turns the lists into the exceptions of the
        ECO's configuration, with their reason.
-     - ``frozen`` of the ECO's sign-off (run r13).
+     - None needed: both builds are laid out anew from the patched
+       sources, so no released placement is kept.
    * - E3
      - A configuration that includes only the limits signs off the func
        mode alone, without the lane views, scan, crossings or offsets of
@@ -239,15 +242,16 @@ configuration. The table keeps the cases found and what covers each.
      - high
      - Modes, ports, macros, scan, crossings and offsets moved to an
        include that the release's and the ECO's configurations share.
-     - The ECO's sign-off times both modes (run r13).
+     - The sign-offs of ``bms_top`` and ``bms_top_h16`` share the include
+       and time both modes (run r21).
    * - E4
      - Hold repair in func alone can pad a new path and leave a shift hold
        miss on the same data pin.
      - medium
      - The ECO stage repairs hold with the shift scenes loaded, as the
        release's own ECO stage does, under the same leakage limit.
-     - ``eco-flat-timing`` and the ECO's sign-off, shift hold at SS and FF
-       (run r13).
+     - ``make flat-timing`` and the sign-off of both tops, shift hold at SS
+       and FF (run r21).
    * - E5
      - A buffer that shields a released net from the new loads changes
        that net's pins, so its whole wire is routed again and its released
@@ -256,8 +260,8 @@ configuration. The table keeps the cases found and what covers each.
      - The buffer stands at the net's driver, so the released paths see
        one small load and a short stub. The released paths that still lost
        slack take faster thresholds in place.
-     - Setup and hold of the ECO's sign-off against release 1.1, with the
-       rerouted nets and resized cells counted (run r13).
+     - None needed: both builds are laid out anew, so no released net is
+       routed again.
    * - E6
      - While ``rst_core_n`` is asserted, the unit status registers answer
        SLVERR but ``ERROR_SUMMARY`` answers OKAY with the kept router
@@ -280,8 +284,8 @@ configuration. The table keeps the cases found and what covers each.
      - The ECO's clock report at SS and FF is compared with that of
        release 1.1 in the run record. Since run r14 the ECO's route holds
        every clock net as fixed wiring, and no clock net moves.
-     - Clock report of run r13 against r12; ``make eco-wires`` (no held
-       net differs from release 1.1) in run r14.
+     - None needed: each build's clock tree is built and routed with its
+       own layout, and its clock report reads that layout (run r21).
    * - E9
      - The lane command error (``LANE_STATUS`` [7]) has no bus command that
        raises it, so its term of the summary is untested.
@@ -300,7 +304,7 @@ configuration. The table keeps the cases found and what covers each.
        inputs.
      - low
      - The override is private to its rule.
-     - ``make eco-equivalence`` after a change of the patch script.
+     - None needed: neither build runs the ECO's synthesis rule.
 
 Cases found by the ECO's runs
 -----------------------------
@@ -326,7 +330,8 @@ stage and the check that covers it.
        routed net is held as fixed wiring, and only signal nets over a new
        cell's pin, or left with a rule open, move. New wires keep a track
        off clock wires from M4 up.
-     - ``make eco-wires``; the ECO's sign-off ``goals`` (run r14).
+     - None needed: both builds are laid out anew, and no routed layout
+       is changed in place.
    * - F2
      - New wires still change the coupling that sign-off reads on the clock
        tree and on data nets: in a trial with every released wire held,
@@ -335,14 +340,16 @@ stage and the check that covers it.
      - Hold guard: the 38 hold ends that release 1.1 met within 2.5 ps of
        its worst (``eco/release_thin_hold.txt``, from its sign-off) each get
        a delay cell where setup has room.
-     - ``goals`` hold_slack_ns of the ECO's sign-off (run r14).
+     - None needed: no released wiring is kept. The hold at FF of each
+       build is read by its own sign-off (run r21).
    * - F3
      - Hold repair put a delay cell on an isolation buffer that drives
        105 um, and the slew and load limits failed there at sign-off.
      - medium
      - Slew and load limits are repaired again after hold repair and read
        on the route, with one more repair and route on a miss.
-     - ``electrical`` of the ECO's sign-off (run r14).
+     - ``electrical`` of the sign-off of both tops (run r21), which reads
+       slew and load after the layout's last hold repair.
    * - F4
      - The ECO stage's setup repair on the route ended at -2.4 ps at SS on
        its own extraction without failing, and the flat timing of the ECO's
@@ -351,8 +358,9 @@ stage and the check that covers it.
      - Setup on the route: while setup at SS on the routed extraction is
        under 2 ps, the new logic is sized again with a margin 10 ps wider
        and routed again, three rounds at most, else the stage fails.
-     - ``make eco-flat-timing`` (run r16: +4.2 ps at SS); the stage's own
-       floor, seen to fail at a floor of 5 ps in a trial.
+     - None needed: no new logic is placed into a routed layout. Setup at
+       SS is read by ``make flat-timing`` and the sign-off of both tops
+       (run r21).
 
 Variants of the summary
 -----------------------
@@ -398,9 +406,9 @@ derivative's own runs found four more (H1 to H4).
      - T is re-fixed from the derivative's first tree. The clock report
        gives both steps, and the router's first core stage takes an arrival
        of its own only if a step exceeds 100 ps, in the clock tree alone.
-     - The derivative's clock report at SS and FF (run r18: T = 416.2 ps,
-       11 ps over the release's; steps of 44.2 and 35.6 ps at SS, 29.4 and
-       18.4 ps at FF, so no arrival of its own is needed).
+     - The derivative's clock report at SS and FF (run r21: T = 422.9 ps,
+       26.5 ps over the release's; steps of 43.4 and 34.8 ps at SS, 40.2 and
+       15.1 ps at FF, so no arrival of its own is needed).
    * - D2
      - At 16 hypotheses, 1,024 IDs fill 64 passes exactly, so the
        suppression of IDs above 1,023 in ``bms_lane_out`` never fires, and
@@ -408,10 +416,10 @@ derivative's own runs found four more (H1 to H4).
      - low
      - The derivative's sign-off configuration lists those items and kept
        mutants with that reason, where the sign-off command reports them.
-     - Coverage and mutants of both derivative levels (runs r18 and
-       r19): at 16 the last pass's energy count equals ``HYPOTHESES``,
-       so the suppression reduces to a last-index select whose two arms give
-       the same index. The last pass still takes its own arm, so no
+     - Coverage and mutants of both derivative levels (run r21): at 16
+       the last pass's energy count equals ``HYPOTHESES``, so the
+       suppression reduces to a last-index select whose two arms give the
+       same index. The last pass still takes its own arm, so no
        ``bms_lane_out`` line or branch is left uncovered, and the mutants
        drawn there (the end of a pass, the energy index) are caught. With
        nothing of that logic reported, nothing is listed, since an exclusion
@@ -454,7 +462,7 @@ derivative's own runs found four more (H1 to H4).
      - Both are goals of the derivative's top in its sign-off configuration,
        met by the SRAMs' own leaf buffers and a last hold repair that keeps
        14 ps (H2, H3).
-     - ``goals`` of ``bms_top_h16`` (runs r18 and r19).
+     - ``goals`` of ``bms_top_h16`` (run r21).
    * - H1
      - The locked testbench leaves five lane mutants alive at 16 hypotheses,
        25 of 30 caught against the bar of 26. Two change a port for a legal
@@ -471,7 +479,7 @@ derivative's own runs found four more (H1 to H4).
      - Mutants of ``bms_lane_h16``: 28 of 30, 20 of 20 in control logic.
        The estimate start mutant is caught by a one-cycle reset at the lane
        pins, outside what the interface allows. A release run counts the
-       locked testbench alone (25 of 30), listed in ``signoff/pending``.
+       locked testbench alone (25 of 30), listed in ``tb/pending``.
    * - H2
      - Capture SRAM 3's clock pin lies 61 um from its register leaf, and its
        clock slew at TT came to 59.9 ps on the router's extraction, against
@@ -480,7 +488,7 @@ derivative's own runs found four more (H1 to H4).
      - An SRAM clock pin more than 30 um from its leaf driver takes a leaf
        buffer of its own beside the pin, fed by the net that feeds that
        leaf.
-     - ``clocks`` slew at TT of ``bms_top_h16``: 55.553 ps (run r18).
+     - ``clocks`` slew at TT of ``bms_top_h16``: 45.032 ps (run r21).
    * - H3
      - Sign-off read hold at FF in shift at +1.3 ps where the flow's last
        repair had read +9.0 ps: sign-off takes each corner's port reference
@@ -488,8 +496,8 @@ derivative's own runs found four more (H1 to H4).
        and FF together.
      - medium
      - The derivative's last hold repair keeps 14 ps.
-     - ``slack`` hold at FF of ``bms_top_h16``: +8.0 ps in shift, +8.5 ps
-       in func (run r18's trial, confirmed in r19).
+     - ``slack`` hold at FF of ``bms_top_h16``: +8.5 ps in shift and in
+       func (run r21).
    * - H4
      - The floorplan check reported scan chain 34 of the derivative's placed
        top broken, with 1,626 flops on no chain: repair had buffered a
@@ -500,3 +508,66 @@ derivative's own runs found four more (H1 to H4).
        inverters.
      - ``make h16-top-place`` (36 chains traced), and the scan shift of the
        derivative's final netlists through all 36 chains.
+
+Faults at the ports of release 1.3
+----------------------------------
+
+Five inputs that the interface allows gave a wrong result at the ports of
+both builds. Each is mended in the repair patch, which both builds apply
+after revision 2, and each has a test in the top-level testbench that fails
+without the repair and passes with it, at 12 and at 16 hypotheses. The
+repair was laid out anew in both builds (run r21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Lanes 2C and 2C + 1 captured with 36 and 30 REs: ``EST_STATUS`` and
+       the measurement took n = 18 from antenna 0, and summed estimates of
+       antenna 1 that were never written.
+     - high
+     - The estimate store keeps the smaller of the two antennas' counts as
+       the slot's n and in ``EST_STATUS``.
+     - ``estimates``: counts 30/30, 36/30 and 30/36 give n = 15 and equal
+       records.
+   * - P2
+     - An estimate into the slot of a running measurement (r, or r2 of a
+       TRS measurement) let the measurement read estimates of both, with
+       the old n.
+     - high
+     - Such an estimate start is refused (``EST_STATUS`` [2], interrupt bit
+       11). An estimate into another slot still runs.
+     - ``estimates``: both cases refused with the old record, and an
+       estimate into another slot of the same SRAM accepted.
+   * - P3
+     - At 12 and 24 hypotheses, the correlators that hold IDs 1,024 and up
+       in the last pass set lane saturation, its error summary bit and
+       interrupt bit 11.
+     - medium
+     - Their clip and pass energy flags are masked in the last pass. The
+       mask is empty at 16.
+     - ``saturation``: ID 1,025's sequence leaves the flag clear, ID
+       1,023's sets it. The model's unit test at 12 and 24.
+   * - P4
+     - An arm that reached the lane in the last cycle of the previous arm's
+       seed computation, or the cycle after, raised ``LANE_STATUS`` [1]
+       from the old seeds, and a start then swept with them.
+     - high
+     - The seed unit reports no seeds in a cycle with a new arm, and an arm
+       wins over a seed completion of the same cycle in the lane
+       controller.
+     - ``commands``: a re-arm swept over 31 offsets around the end of the
+       first arm's seeds, each sweep equal to a lone arm's.
+   * - P5
+     - Rescans of carriers 0 and 1 kept carrier 3's queued scan waiting
+       without bound, since the lowest pending carrier always started.
+     - medium
+     - Queued scans start round robin from the carrier after the last one
+       scanned.
+     - ``commands``: carrier 3's scan runs among the first three.

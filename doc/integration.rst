@@ -2,35 +2,36 @@ Olallie-BMS integration notes
 =============================
 
 Olallie-BMS reaches the receiver as one hard block, ``bms_top``, with the
-eight copies of the lane partition inside it. The figures in these notes come
-from the layout of the closing run r12, and each table names that run so that
-it can be refreshed from a later layout. In run r12 both levels passed the
-sign-off command: the lane passed the 27 checks that apply to it and the top
-the 29 that apply to it, the clock slew at TT and the slew of the ``scan_en``
-tree at SS included (see Clocks and Scan). The hand-off views agree with
-sign-off in both modes (see Hand-off views). The ports, registers and reset
-behaviour are specified in the interface document (Olallie-BMS interface).
+eight copies of the lane partition ``bms_lane`` inside it. Release 1.4 holds
+two builds of the block. The release runs 12 hypotheses per pass and is
+signed off as the levels ``bms_lane`` and ``bms_top``. The derivative runs
+16, so that a sweep takes 16,384 core cycles against the release's 22,016,
+and is signed off as ``bms_lane_h16`` and ``bms_top_h16`` (see Derivative
+at 16 hypotheses below). Both are laid out from the same sources, a copy
+of the frozen RTL to which the revision 2 patch of the register map
+(``ERROR_SUMMARY``, ``ID`` 0x424D5302) and then the repair patch are applied
+in that order. The derivative's copy also has its sizing package generated
+at 16. The ports, registers and reset behaviour are specified in the
+interface document (Olallie-BMS interface).
 
-Release 1.2 changes the top by a functional ECO on its routed layout (run
-r16): the register map's revision 2 adds ``ERROR_SUMMARY`` and reads ``ID``
-as 0x424D5302. Pins, outline, macro places, placement of every released
-cell, the clock tree and its wiring are those of release 1.1, and so is the
-wiring of every released net that the ECO did not route again, so every
-figure of these notes that is not marked otherwise holds for both
-releases. The lane is that
-of release 1.1. The hand-off of release 1.2 carries the top's GDS, LEF,
-Liberty, netlist and SPEF of the ECO, the lane's views of release 1.1, and
-clock reports and constraints resolved on the ECO's top. Software that
-supports both revisions reads ``ID`` first (Olallie-BMS interface, Register
-map).
+Each build has a hand-off of its own, made from its own layout alone.
+``make handoff`` writes the release's to ``build/handoff``, and ``make
+h16-handoff`` writes the derivative's to ``build/h16/handoff``. Each carries
+the merged GDS of its top with the eight lanes, the LEF, Liberty views,
+netlist and SPEF of its top and of its lane, the constraints of both modes
+resolved on its top, its clock reports and the corrected sequential
+libraries (see Hand-off views). Both builds define the modules ``bms_lane``
+and ``bms_top`` with the same ports, so a chip holds exactly one of them and
+links one build's views only. Software tells them apart by the H field of
+``CAPABILITY``, which reads 12 or 16 (Olallie-BMS interface, Register map).
 
-Release 1.3 adds the derivative at 16 hypotheses per pass, a second build
-of the same engine with the register map of release 1.2, whose sweep takes
-16,384 core cycles against 22,016 (see Derivative at 16 hypotheses below).
-Both builds define the modules ``bms_lane`` and ``bms_top`` with the same
-ports, so a chip holds exactly one of them and links one build's views
-only. The figures of the other sections are those of release 1.2 unless
-they name the derivative.
+The figures in these notes come from run r21, one ``make signoff`` from a
+clean clone that built both layouts, and each table names it. They are those
+of the release unless they name the derivative. In run r21 the sign-off
+command passed every level on every check that applies to it: 27 checks for
+``bms_lane`` and for ``bms_lane_h16``, and 29 for ``bms_top`` and for
+``bms_top_h16``, the clock slew at TT and the slew of the ``scan_en`` tree
+at SS included (see Clocks and Scan).
 
 Outline and pins
 ----------------
@@ -48,7 +49,7 @@ The east edge has no pins. Pins on the west edge are on the horizontal layers
 M4 and M6, and those on the north and south edges on the vertical layers M5
 and M7.
 
-.. list-table:: Signal pins, run r12 (from the top's LEF)
+.. list-table:: Signal pins, run r21 (from the top's final DEF)
    :header-rows: 1
 
    * - edge
@@ -59,68 +60,68 @@ and M7.
    * - west
      - ``clk_core``
      - 1
-     - 170.460
-     - M4
+     - 169.552
+     - M6
    * - west
      - ``div_sync``
      - 1
-     - 172.668
-     - M4
+     - 173.584
+     - M6
    * - west
      - ``rst_core_n``, ``rst_div2_n``, ``rst_div4_n``
      - 3
-     - 165.648, 172.176, 179.856
-     - M6
+     - 180.048, 175.836, 175.824
+     - M6, M4, M6
    * - west
      - RE bus: ``re_valid``, ``re_lane_a/b``, ``re_sc_a/b``,
        ``re_i_a/b``, ``re_q_a/b``, ``re_slot``, ``re_symbol``
      - 106
-     - 153.040 to 182.508
-     - M4 (67), M6 (39)
+     - 164.412 to 183.632
+     - M4 (68), M6 (38)
    * - north
      - ``s_axil_*``
      - 120
-     - 254.736 to 262.380
-     - M5 (70), M7 (50)
+     - 252.816 to 262.160
+     - M5 (68), M7 (52)
    * - north
      - ``m_axis_*``
      - 75
      - 252.752 to 262.608
-     - M5 (39), M7 (36)
+     - M5 (44), M7 (31)
    * - north
      - ``irq``
      - 1
-     - 260.240
+     - 255.248
      - M7
    * - south
      - ``scan_clk``, ``scan_mode``, ``scan_en``
      - 3
-     - 31.568 to 31.760
+     - 31.568 to 31.824
      - M5, M7
    * - south
      - ``scan_in``, ``scan_out`` [0:3], [16:19] (lanes 0 and 4)
      - 16
-     - 30.864 to 31.836
+     - 30.396 to 31.836
      - M5, M7
    * - south
      - ``scan_in``, ``scan_out`` [4:7], [20:23] (lanes 1 and 5)
      - 16
-     - 145.692 to 147.228
+     - 146.028 to 147.228
      - M5, M7
    * - south
      - ``scan_in``, ``scan_out`` [8:11], [24:27] (lanes 2 and 6)
      - 16
-     - 252.924 to 262.608
+     - 260.028 to 262.608
      - M5, M7
    * - south
      - ``scan_in``, ``scan_out`` [12:15], [28:31] (lanes 3 and 7)
      - 16
-     - 368.976 to 378.000
+     - 368.220 to 378.000
      - M5, M7
    * - south
      - ``scan_in``, ``scan_out`` [32:35] (top logic)
      - 8
-     - 483.516 to 484.176
+     - 483.516 to 484.572
      - M5, M7
 
 Positions are pin centres, as y on the west edge and x on the north and south
@@ -143,7 +144,7 @@ edge. M8 straps run east to west over the spine and over each lane, and M7
 straps carry them down to the lanes' own M6 grids. The strap sizes are those
 of the top's power grid settings, and the centres are read from its DEF.
 
-.. list-table:: M8 and M9 straps, run r12
+.. list-table:: M8 and M9 straps, run r21
    :header-rows: 1
 
    * - layer
@@ -187,7 +188,7 @@ Sign-off computes the drop with ideal supplies at the pins, at the power of
 the workload below, so the drop of the chip's own grid up to the M9 pins is
 not part of it.
 
-.. list-table:: Static IR drop at sign-off, run r12
+.. list-table:: Static IR drop at sign-off, run r21
    :header-rows: 1
 
    * - level
@@ -198,56 +199,56 @@ not part of it.
    * - top
      - VDD
      - 2.5%
-     - 1.336% (9.35 mV)
+     - 1.337% (9.36 mV)
      - ``u_capture_mem_5`` SRAM
    * - top
      - VSS
      - 2.5%
-     - 1.203% (8.42 mV)
+     - 1.197% (8.38 mV)
      - ``u_capture_mem_6`` SRAM
    * - lane
      - VDD
      - 0.5%
-     - 0.228% (1.59 mV)
-     - a NOR2 cell of the sequencer
+     - 0.226% (1.58 mV)
+     - a ``clk_core`` leaf buffer
    * - lane
      - VSS
      - 0.5%
-     - 0.217% (1.52 mV)
-     - a ``clk_core`` leaf buffer
+     - 0.208% (1.46 mV)
+     - the same ``clk_core`` leaf buffer
 
 The power comes from the bench's ``workload`` test run on the routed netlist
 with its parasitics, in the func mode at TT, with ``clk_core`` at 813.8 ps.
 The test configures all eight lanes, captures one symbol in each, sweeps all
 1,024 IDs on every lane at once, scans the four carriers for peaks, and runs
 estimates and measurements that include a TRS pair, in 47,991.6 ns
-(9,521.1 nJ, run r12). Glitch power is not counted.
+(9,554.5 nJ, run r21). Glitch power is not counted.
 
-.. list-table:: Power on the workload, run r12 (TT)
+.. list-table:: Power on the workload, run r21 (TT)
    :header-rows: 1
 
    * - part
      - power (mW)
-   * - eight lanes, 6.546 mW each from the lane's own run
-     - 52.4
-   * - sixteen SRAMs: 55.2 from their Liberty views, and 4 per 256x64 and 6
-       per 256x128 added by the sign-off configuration
-     - 135.2
+   * - eight lanes, 6.609 mW each from the lane's own run
+     - 52.87
+   * - sixteen SRAMs: 55.22 from their Liberty views, and 4 per 256x64 and
+       6 per 256x128 added by the sign-off configuration
+     - 135.22
    * - top registers
-     - 5.9
+     - 5.95
    * - top clock tree
-     - 4.2
+     - 4.38
    * - top combinational logic
-     - 0.7
+     - 0.66
    * - total
-     - 198.4
+     - 199.09
 
 Clocks
 ------
 
 ``clk_core`` (813.8 ps) is the only clock the chip supplies in func. It
-enters on M4 at the west edge, 170.460 um up, and its pin loads the chip's
-tree with 3.22 fF at SS (run r12). The divider flops, the buffers that start
+enters on M6 at the west edge, 169.552 um up, and its pin loads the chip's
+tree with 3.25 fF at SS (run r21). The divider flops, the buffers that start
 ``clk_div2`` and ``clk_div4``, and the three clock muxes are fixed within
 14 um of the pin. Each clock then has a tree of its own. The divided clocks
 are made inside the block, so no divided clock is an input.
@@ -256,51 +257,52 @@ The chip's tree should treat the ``clk_core`` pin as a sink with a pin
 insertion delay equal to the mean arrival at the block's registers, so that
 the block's registers take the edge together with the chip's. Every port
 budget below counts from that mean arrival. The Liberty views give minimum
-and maximum clock tree paths instead (14 to 42 ps and 425 to 457 ps at SS, over
-the input slew range, in run r12). Their minimum is the divider flops' early
-branch and their maximum the latest register, so neither is a balance point.
+and maximum clock tree paths instead (13 to 42 ps and 421 to 453 ps at SS for
+the rising edge, over the input slew range, in run r21). Their minimum is
+the divider flops' early branch and their maximum the latest register, so
+neither is a balance point.
 
-.. list-table:: Clock arrival from the ``clk_core`` pin, run r12 (ps)
+.. list-table:: Clock arrival from the ``clk_core`` pin, run r21 (ps)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - mean arrival at the registers, ``clk_core``
-     - 403.4
-     - 252.6
+     - 384.3
+     - 233.8
    * - mean arrival at the registers, ``clk_div2``
-     - 407.1
-     - 231.5
+     - 405.5
+     - 230.6
    * - mean arrival at the registers, ``clk_div4``
-     - 399.7
-     - 230.5
+     - 391.4
+     - 218.9
    * - latest arrival, ``clk_core`` (limit 600 at SS)
-     - 450.4
-     - 283.6
+     - 444.8
+     - 273.3
    * - exchanging sinks of the three clocks
-     - 386.8 to 423.8
-     - 222.9 to 262.9
+     - 369.8 to 423.1
+     - 217.1 to 254.7
    * - RE capture flops, ``clk_div2`` (window 360 to 420 at SS)
-     - 374.7 to 379.5
-     - 201.9 to 205.1
+     - 391.0 to 395.2
+     - 213.2 to 216.1
    * - divider flops, ``div2_q`` and ``div4_q`` clock pins
-     - 25.5, 73.4
-     - 14.2, 42.2
+     - 25.4, 25.4
+     - 14.1, 14.1
    * - mean arrival of ``scan_clk`` at the registers, shift
-     - 533.3
-     - 324.2
+     - 490.0
+     - 292.4
 
 The mean arrivals are those of the sign-off timer, and the other rows come
 from the project's clock report on the same layout. At TT the three mean
-arrivals are 307.0, 294.5 and 291.6 ps.
+arrivals are 288.1, 293.5 and 280.7 ps.
 
-In run r12 the clock slew meets the specification's 60 ps limit at TT on
-every clock pin of the top, and the top's clocks check passed. The worst is
-59.121 ps, at ``u_router.re_iq[6]$_DFF_P_/CLK``, and none of the 10,169 clock
-pins in func (10,167 in shift) is over the limit. Each clock leaf buffer
-drives the clock pin of one SRAM at most. Every other clock figure of the
-check passed too, port skew included.
+The clock slew meets the specification's 60 ps limit at TT on every clock pin
+of the top, and the top's clocks check passes. The worst is 55.913 ps, at
+``nrg_data[150]$_DFF_P_/CLK``, and none of the 10,169 clock pins in func
+(10,167 in shift) is over the limit. Each clock leaf buffer drives the clock
+pin of one SRAM at most. Every other clock figure of the check passes too,
+port skew included.
 
 The three functional clocks, ``clk_core``, ``clk_div2`` and ``clk_div4``, are
 one synchronous family. Every rising edge of a divided clock falls on a rising
@@ -316,13 +318,13 @@ FFT block
 * The RE bus is sampled by the first flops behind the west pins, with only
   input buffers ahead of them.
 * ``clk_div2`` at the RE capture flops lands within 360 to 420 ps of the
-  ``clk_core`` pin at SS (374.7 to 379.5 ps in run r12). These 106 flops take
+  ``clk_core`` pin at SS (391.0 to 395.2 ps in run r21). These 106 flops take
   a branch of their own from the root of ``clk_div2``, ahead of the common
   target. The FFT block balances its launch flops to that window.
 * The RE budget gives the FFT block 1,058 ps of the 1,627.6 ps ``clk_div2``
   period, from the mean ``clk_div2`` arrival at the block's registers to the
-  pin. The capture flops are clocked 28 to 32 ps ahead of that mean at SS in
-  run r12, and the block's share of the period covers the difference.
+  pin. The capture flops are clocked 10.3 to 14.5 ps ahead of that mean at SS
+  in run r21, and the block's share of the period covers the difference.
 * Both REs of a beat belong to the symbol that ``re_slot`` and ``re_symbol``
   give.
 * The REs of one lane arrive in ascending subcarrier order within a symbol.
@@ -339,8 +341,8 @@ Divider sync
 * A ``div_sync`` outside reset that moves the phase sets ``STATUS`` bit 3.
   Software should treat that as a fault of the chip's divider sync.
 * ``div_sync`` ends at two groups of flops. The two divider flops sit on
-  their early branch of ``clk_core`` (25.5 and 73.4 ps after the pin at SS
-  in run r16). The core domain's copy of the phase and its phase-moved bit
+  their early branch of ``clk_core`` (both 25.4 ps after the pin at SS in
+  run r21). The core domain's copy of the phase and its phase-moved bit
   sit on the balanced tree. Both groups take the pulse on the same core
   edge only if the pin changes inside a window that runs from the mean
   ``clk_core`` arrival at the registers to 81.4 ps after it. That window is
@@ -352,21 +354,18 @@ Divider sync
   clocks, every transfer between the core and a divided clock is off by a
   cycle, and the report stream repeats records.
 
-.. list-table:: ``div_sync`` window after the ``clk_core`` pin edge (ps)
+.. list-table:: ``div_sync`` window after the ``clk_core`` pin edge, run r21 (ps)
    :header-rows: 1
 
    * - build
-     - run
      - SS
      - FF
-   * - release 1.2, 12 hypotheses
-     - r12, tree kept in r16
-     - 403.4 to 484.8
-     - 252.6 to 334.0
+   * - release, 12 hypotheses
+     - 384.3 to 465.7
+     - 233.8 to 315.2
    * - derivative, 16 hypotheses
-     - r19
-     - 409.4 to 490.8
-     - 249.8 to 331.2
+     - 414.4 to 495.8
+     - 255.9 to 337.3
 
 Port budgets and exceptions
 ---------------------------
@@ -536,13 +535,13 @@ Scan
 * ``scan_clk``, ``scan_mode`` and ``scan_en`` sit at the west end of the
   south edge, nearest the clock muxes beside ``clk_core``. The tester's
   port timing in shift counts from the mean ``scan_clk`` arrival at the
-  registers (533.3 ps at SS in run r12), so a late ``scan_clk`` at the pin
+  registers (490.0 ps at SS in run r21), so a late ``scan_clk`` at the pin
   moves every shift port budget with it.
 * The ``scan_en`` tree meets the specification's 320 ps slew limit at every
-  corner and in both modes in run r12, and the top's electrical check passed.
-  Its worst pin is at SS, 245.2 ps at
-  ``u_hyp_accum_2.g_lane[0].staged_energies[83]$_DFF_P_/SE``, and no pin of
-  the top is over the limit.
+  corner and in both modes, and the top's electrical check passes. Its worst
+  pin is at SS, 286.9 ps at
+  ``u_hyp_accum_1.g_lane[0].held_word[75]$_DFF_P_/SE`` in run r21, and no
+  pin of the top is over the limit.
 
 SRAM views
 ----------
@@ -554,29 +553,30 @@ of 5%, and their power is what their Liberty views and the sign-off
 configuration state. Everything that rests on those views is an estimate:
 
 * the slack of every path into and out of an SRAM, at every corner,
-* 135.2 mW of the 198.4 mW of the workload (run r12),
-* the IR drop at the top, whose worst points are at capture SRAMs (1.336% on
-  VDD and 1.203% on VSS in run r12).
+* 135.22 mW of the 199.09 mW of the workload (run r21),
+* the IR drop at the top, whose worst points are at capture SRAMs (1.337% on
+  VDD and 1.197% on VSS in run r21).
 
 The SRAMs have no layout of their own here. The merged GDS holds them as
-empty cells, and the block's LVS and DRC took them as their LEF pins. The
+empty cells, and the block's LVS and DRC take them as their LEF pins. The
 chip's GDS merge must supply their layout.
 
 Derivative at 16 hypotheses
 ---------------------------
 
-The derivative is integrated as release 1.2 is. It has the same ports,
+The derivative is integrated as the release is. It has the same ports,
 modes, port budgets, clocks, exceptions, scan chains and register map, and
 its capability register reads 16. What differs is the size, the pin
 positions that follow from it, and the clock and power figures. Its views
 come from ``make h16-handoff``, which builds them in ``build/h16/handoff``
-as ``make handoff`` builds release 1.2's, with the same timing comparison.
+from the derivative's own layout as ``make handoff`` builds the release's,
+with the same timing comparison.
 
-.. list-table:: Derivative at 16 hypotheses, run r19
+.. list-table:: Derivative at 16 hypotheses, run r21
    :header-rows: 1
 
    * - figure
-     - release 1.2
+     - release
      - derivative
    * - outline (um)
      - 515.376 x 257.580
@@ -585,36 +585,36 @@ as ``make handoff`` builds release 1.2's, with the same timing comparison.
      - 105.408 x 71.280
      - 118.800 x 80.460
    * - ``clk_core`` pin, west edge (um up)
-     - 170.460 (M4)
-     - 179.264 (M6)
+     - 169.552 (M6)
+     - 170.704 (M6)
    * - M9 straps of each supply
      - 24
      - 26
    * - mean arrival at the registers, SS: ``clk_core``, ``clk_div2``,
        ``clk_div4`` (ps)
-     - 403.4, 407.1, 399.7
-     - 409.4, 422.6, 414.6
+     - 384.3, 405.5, 391.4
+     - 414.4, 431.2, 421.7
    * - the same at FF (ps)
-     - 252.6, 231.5, 230.5
-     - 249.8, 241.4, 238.8
+     - 233.8, 230.6, 218.9
+     - 255.9, 246.0, 241.8
    * - latest arrival, ``clk_core``, SS (limit 600 ps)
-     - 450.4
-     - 464.9
+     - 444.8
+     - 471.4
    * - RE capture flops, ``clk_div2``, SS (window 360 to 420 ps)
-     - 374.7 to 379.5
-     - 383.4 to 387.9
+     - 391.0 to 395.2
+     - 389.7 to 394.1
    * - mean arrival of ``scan_clk`` at the registers, shift, SS (ps)
-     - 533.3
-     - 529.2
+     - 490.0
+     - 569.3
    * - worst clock slew at TT (limit 60 ps)
-     - 59.111
-     - 55.557
+     - 55.913
+     - 45.032
    * - power on the workload at TT (mW)
-     - 198.4
-     - 203.2
-   * - static IR drop at the top (limit 2.5%)
-     - 1.34%
-     - 1.50%
+     - 199.09
+     - 202.37
+   * - static IR drop at the top, VDD (limit 2.5%)
+     - 1.337%
+     - 1.285%
 
 The FFT block's RE bus keeps its budget, and the RE capture flops keep
 their window, so the FFT block's launch needs no change. The lane column
@@ -630,13 +630,16 @@ its eight lanes, the LEF of the top and of the lane, a Liberty view of each at
 SS, TT and FF, the SPEF of each level at each corner, both final netlists, the
 constraints of both modes at SS and FF, the clock report at SS and FF, the
 corrected sequential libraries (see Clock gates in shift mode below), the
-timing comparison below and a SHA-256 list. Each Liberty view is written in a
+timing comparison below and a SHA-256 list. ``make h16-handoff`` collects the
+same views of the derivative in ``build/h16/handoff``. Every view of a
+hand-off comes from its own build's layout. Each Liberty view is written in a
 session of its own, from the constraints without their driving cells, so the
 fast view keeps its own clock-to-output delays. The lane's views are those of
 the partition placed eight times. The SPEF files come from sign-off's own
-extraction, which includes the via resistances. The router's extraction reads
-up to 9.8 ps apart from it in run r12, on the worst func setup path at SS
-(6.2 ps of slack against sign-off's 16.0 ps).
+extraction, which includes the via resistances. The router's extraction,
+which the project's flat timing reads, gives 7.4 ps less slack on the
+release's worst func setup path at SS and 3.1 ps less on the derivative's in
+run r21 (see the table below).
 
 The hand-off constraints stand alone. The project's constraints take their
 port references from the sign-off command's SDC helper, which finds the mean
@@ -652,20 +655,44 @@ session that runs in a copy of the hand-off and reads nothing but it and the
 kit's cell and SRAM libraries, its sequential cells from the hand-off's
 corrected copies. A file trace of each session shows that, and that
 the helper is never looked for. The top view, with the lanes by their
-Liberty views, must agree with sign-off within 2 ps in setup and hold. In run
-r12 it did in both modes: at SS and FF, in func and in shift, its worst setup
-and hold slacks equal sign-off's to 0.0 ps (func setup 16.0 ps at SS, hold
-2.5 ps at FF), so the comparison passed and the list of sums was written. A
-flat view with the lanes as netlists is printed beside the project's flat
-timing.
-The constraints that each session read back must equal, line for line, those
-resolved with the helper, and in run r12 they did in all eight sessions.
-For release 1.2 the comparison passed in run r16, the run that signed the
-release off: in both modes at SS and FF the top view's worst setup and hold
-slacks equal sign-off's to 0.0 ps (func setup 13.0 ps at SS, hold 3.6 ps at
-FF), and the flat view reads func setup 4.2 ps at SS and hold 5.2 ps at FF.
-(In run r14 it did not run, since it reads the project's flat timing of the
-ECO's top, which failed there at -2.1 ps.)
+Liberty views, must agree with sign-off within 2 ps in setup and hold, or
+the list of sums is not written. A flat view with the lanes as netlists is
+printed beside the project's flat timing. The constraints that each session
+reads back must equal, line for line, those resolved with the helper.
+
+The comparison of run r21 passes for both builds, so both hand-offs carry
+their list of sums. In both modes at SS and FF the top view's worst setup and
+hold slacks equal sign-off's to 0.0 ps, and the constraints of all eight
+sessions equal those resolved with the helper.
+
+.. list-table:: Hand-off timing in func, run r21 (ps)
+   :header-rows: 1
+
+   * - build
+     - figure
+     - top view and sign-off
+     - flat view
+     - project's flat timing
+   * - release
+     - setup at SS
+     - 22.8
+     - 22.8
+     - 15.4
+   * - release
+     - hold at FF
+     - 10.3
+     - 9.1
+     - 9.3
+   * - derivative
+     - setup at SS
+     - 10.0
+     - 10.0
+     - 6.9
+   * - derivative
+     - hold at FF
+     - 8.5
+     - 8.5
+     - 11.4
 
 Clock gates in shift mode. The kit's sequential Liberty splits the falling
 arc from ``CLK`` to ``GCLK`` of every ICG cell in two, one under the condition
@@ -679,9 +706,8 @@ flavours at SS, TT and FF) with that one condition removed and nothing else
 changed, written by ``scripts/icg_liberty.py``. The layout, the project's
 timing scripts and the hand-off sessions read these copies; the sign-off
 command makes the same correction in its own copies. The chip's timer should
-read them, or make the same change, in place of the kit's sequential files.
-Without the corrected copies, the shift figures read up to 5.5 ps more slack
-than they are (run r11).
+read them, or make the same change, in place of the kit's sequential files,
+or the shift figures read more slack than they have.
 
 The views are built from the committed sources and are not kept in the
 repository.

@@ -270,41 +270,21 @@ Size
 
 The requirements estimate 24,000 cells per lane and 16,000 cells of top
 logic, about 210,000 placed cells in all. Synthesis at 12 hypotheses gives
-28,114 cells per lane and 31,020 at the top, of which 10,167 are registers.
+28,253 cells per lane and 31,085 at the top, of which 10,167 are registers.
 The layout adds cells for repair during placement, setup and hold repair,
-the clock trees and the port buffers. The plan is corrected to the figures of
-the closing run r12, which built both levels from a clean checkout:
+the clock trees and the port buffers. The figures are those of run r21,
+which built both levels from a clean clone:
 
-==========  =============  ===========  ==============  ===============
-level       requirements   synthesized  placed (r12)    corrected plan
-==========  =============  ===========  ==============  ===============
-lane        24,000         28,114       30,421          30,500
-top logic   16,000         31,020       39,674          40,000
-total       about 210,000  255,932      283,042         284,000
-==========  =============  ===========  ==============  ===============
-
-The cells of the final layout by the stage that added them (r12,
-``make cell-account``; area in um2):
-
-===================================  ==================  ==================
-origin                               lane                top
-===================================  ==================  ==================
-synthesized, kept                    27,855 (4,148)      30,468 (5,813)
-repair in timing-driven placement    744 (64.4)          3,355 (259.1)
-setup repair                         721 (44.7)          1,727 (150.9)
-hold repair, both modes              943 (58.8)          2,911 (221.2)
-clock tree                           150 (36.1)          619 (110.6)
-tie cells                            0                   287 (12.6)
-slew, capacitance and wire repair    2 (0.4)             194 (19.8)
-port buffers                         2 (0.2)             85 (8.3)
-RE capture branch, shift balance     0                   23 (3.1)
-scan output buffers, lockups         4 (0.3)             5 (0.7)
-total                                30,421 (4,353)      39,674 (6,599)
-===================================  ==================  ==================
+==========  =============  ===========  ==============
+level       requirements   synthesized  placed (r21)
+==========  =============  ===========  ==============
+lane        24,000         28,253       31,311
+top logic   16,000         31,085       41,307
+total       about 210,000  257,109      291,795
+==========  =============  ===========  ==============
 
 The eight lanes' synthesized logic alone exceeds the requirements' total,
-so that figure is missed whatever the layout adds (see the README). Run r10
-took out the layout's cells that served no constraint.
+so that figure is missed whatever the layout adds (see the README).
 
 Clocks and resets
 -----------------
@@ -368,13 +348,13 @@ are built:
 * The RE capture flops take a ``clk_div2`` branch of their own from the
   root. A leaf buffer drives every 24 flops, and delay buffers go in ahead
   of the leaf buffers until the flops' late arrival in the placement
-  estimate reaches 425 ps at SS. Routed, that is 374.7 to 379.5 ps (run r12).
+  estimate reaches 425 ps at SS. Routed, that is 391.0 to 395.2 ps (run r21).
 * Each SRAM clock pin is joined to the leaf of the nearest register on its
   clock. Clock gates sit higher in the tree and are passed over, since
   their nets would clock the SRAM early.
 
 In shift, ``scan_clk`` enters all three trees at their muxes, behind the
-dividers. The divided trees were balanced in func with the divider's delay
+dividers. The divided trees are balanced in func with the divider's delay
 ahead of them, so their scan inputs take delay buffers until their
 registers meet those of the core tree at FF. ``scan_clk``, ``scan_mode``
 and ``scan_en`` enter at the west end of the south edge, the point of that
@@ -389,27 +369,28 @@ Floorplan
 The lane holds about 3,860 um2 of cells after synthesis at 12
 hypotheses, with its scan flops. At 58% utilization and an aspect of 1.5:1
 this gives 105.408 x 71.280 um, on the row and site grid so that every copy
-keeps its pins on track. All pins are on the north edge. South-row lanes are
-placed R0 and north-row lanes MX, so every lane's pin edge faces the spine.
+keeps its pins on track. The outline is frozen in the lane's settings, so
+that a later synthesis moves neither the lane nor the top's die and pins.
+All pins are on the north edge. South-row lanes are placed R0 and north-row
+lanes MX, so every lane's pin edge faces the spine.
 
-The routed lane of run r12 is drawn below, north edge up, with its pins along
+The routed lane of run r21 is drawn below, north edge up, with its pins along
 that edge and the horizontal M6 supply straps that the top's M7 straps land
 on.
 
 .. image:: images/bms_lane_routed.png
-   :alt: Routed bms_lane, run r12
+   :alt: Routed bms_lane, run r21
 
 The top follows from the lane. Two lanes and a spine of 115.02 um make
 the height, and four lanes and three channels of 9.936 um, with edge
-margins of 31.968 um, hold the die at 2:1: 515.376 x 257.580 um. The
-spine was first drawn at 95 um, which left only 11 um above and below the
-84 um SRAM stacks. Global routing then overflowed by 43,144 tracks, since
-the lanes block M1 to M6 and every east-west wire had to cross the SRAM
-walls on M6 (run r05). The margins are wide because the die is held at
-2:1. The spine
-holds, west to east, the RE capture flops and router head at the west
-pins, then for each lane column a stack of two capture SRAMs (16.7 x 42 um
-each) with their pin edge toward the column, the hypothesis buffer of each
+margins of 31.968 um, hold the die at 2:1: 515.376 x 257.580 um. A spine
+of 95 um would leave only 11 um above and below the 84 um SRAM stacks, and
+global routing overflows there by 43,144 tracks (run r05), since the lanes
+block M1 to M6 and every east-west wire has to cross the SRAM walls on M6.
+The margins are wide because the die is held at 2:1. The spine holds, west
+to east, the RE capture flops and router head at the west pins, then for
+each lane column a stack of two capture SRAMs (16.7 x 42 um each) with
+their pin edge toward the column, the hypothesis buffer of each
 carrier (16.7 x 84 um) between its two lane columns with its pins facing
 east, and the estimate SRAMs, measurement engine, peak detector and report
 logic in the centre. The AXI4-Lite and AXI4-Stream ports sit on the north
@@ -417,14 +398,14 @@ edge above the channel between lanes 1 and 2, the RE bus and ``clk_core``
 on the west edge at spine height, and the scan ports on the south edge,
 each lane column's chains in the channel west of it.
 
-The spine of run r12 is drawn below, west to the left, with only its clock
+The spine of run r21 is drawn below, west to the left, with only its clock
 wires. Each capture SRAM is labelled with its lane (south row below, north
 row above) and each hypothesis buffer with its carrier. The RE capture flops
 (yellow) sit against the west pins, with the leaf and delay buffers of their
 ``clk_div2`` branch and its wires (red).
 
 .. image:: images/bms_top_spine.png
-   :alt: Spine of bms_top, run r12, with the RE capture branch highlighted
+   :alt: Spine of bms_top, run r21, with the RE capture branch highlighted
 
 Power uses M8 and M9 meshes over the whole die and M7 straps down to the
 lanes' M6 pins. The static IR-drop limit of 3% is shared as 2.5% at the top
@@ -437,30 +418,29 @@ Derivative at 16 hypotheses
 The derivative runs the planned 16 hypotheses per pass: 64 passes of 256
 cycles, so a sweep of 512 REs takes 16,384 core cycles against 22,016 at 12,
 at the same clocks, ports, modes, SRAMs, constraints and targets. Everything
-above holds for it except what this section gives. Its sources are those of
-release 1.2 (revision 2 of the register map) with the sizing package
-generated at ``HYPOTHESES`` = 16 (``make h16-sources``), so ``ID`` reads
-0x424D5302 and the capability register reads 16. It is built in
-``build/h16`` by the same flow scripts (``make h16-TARGET``), with the few
-settings in which its layout differs in ``flow/h16``.
+above holds for it except what this section gives. Its sources are the
+release's patched copy (revision 2 of the register map, then the repair)
+with the sizing package generated at ``HYPOTHESES`` = 16 (``make
+h16-sources``), so ``ID`` reads 0x424D5302 and the capability register
+reads 16. It is built in ``build/h16`` by the same flow scripts (``make
+h16-TARGET``), with the few settings in which its layout differs in
+``flow/h16``.
 
 Size
 ~~~~
 
-Each RE pair now fans out to 16 correlators, four to a quarter's register
-copy, and that fan-out meets with 28.8 ps to spare at placement (run r17).
-The four added correlators take the lane to 35,933 synthesized cells:
+Each RE pair fans out to 16 correlators, four to a quarter's register
+copy. The four added correlators take the lane to 35,700 synthesized cells
+(run r21):
 
 ==========  =============  ===========  =============
-level       requirements   synthesized  placed (r17)
+level       requirements   synthesized  placed (r21)
 ==========  =============  ===========  =============
-lane        24,000 at 16   35,933       37,788
-top logic   16,000         30,864       36,106
+lane        24,000 at 16   35,700       39,365
+top logic   16,000         31,200       42,266
 ==========  =============  ===========  =============
 
-A correlator holds about 1,860 synthesized cells, the 16 of them 29,827 of
-the lane's 34,932 at placement, and the seed unit 3,609. The size stays a
-listed miss: about 359,000 placed cells in all against 210,000.
+The size stays a listed miss: 357,186 placed cells in all against 210,000.
 
 Floorplan
 ~~~~~~~~~
@@ -470,42 +450,40 @@ The lane's 5,295 um2 of cells with their scan flops give 118.800 x
 in the derivative's settings, so the top does not move with a later
 synthesis. The top follows from it as in the release: two lanes and the
 115.02 um spine make 275.940 um, and 2:1 makes 552.096 um. Four lanes and
-three channels of 9.936 to 10.368 um leave edge margins of about 23.4 um.
+three channels of 9.936 to 10.368 um leave edge margins of 23.328 um.
 The capture SRAM stacks move with their lane columns, the hypothesis
 buffers stay between the two columns of their carrier, and pins and power
 grid are placed by the same queries.
 
 .. image:: images/bms_top_h16_routed.png
-   :alt: Routed bms_top of the derivative at 16 hypotheses
+   :alt: Routed bms_top of the derivative at 16 hypotheses, run r21
 
 Clocks
 ~~~~~~
 
-The lane's tree covers a lane 13% larger, and the east lane column sits
-about 20 um further from the clock pin. The common target T is re-fixed
-from the derivative's first tree: 416 ps at SS in runs r18 and r19, 11 ps
-over the release's,
-with insertion of 465 ps for ``clk_core`` and 478 ps for ``clk_div2`` (135
-and 237 ps under their limits). The RE capture flops keep their branch at
-383 to 388 ps. The RE hand-off then takes two steps, from the capture flops
-to the router's ``clk_div2`` stage and from there to its first core stage,
-and each must stay within 100 ps in the clock tree alone: they read 44 and
-36 ps at SS, so one ``clk_div2`` stage serves and the core stage needs no
-arrival of its own. The clock report prints both steps at SS and FF.
+The lane's tree covers a lane 13% larger in each direction, and the east
+lane column starts at x = 409.968 um against the release's 378.000 um. The
+common target T follows from the derivative's own tree: 422.9 ps at SS in
+run r21, 26.5 ps over the release's 396.4 ps, with insertion of 471.4 ps for
+``clk_core`` and 484.4 ps for ``clk_div2`` (128.6 and 230.6 ps under their
+limits). The RE capture flops keep their branch at 389.7 to 394.1 ps. The RE
+hand-off then takes two steps, from the capture flops to the router's
+``clk_div2`` stage and from there to its first core stage, and each must
+stay within 100 ps in the clock tree alone. They read 43.4 and 34.8 ps at
+SS, so one ``clk_div2`` stage serves and the core stage needs no arrival of
+its own. The clock report prints both steps at SS and FF.
 
-Capture SRAM 3's clock pin lies 61 um from the nearest register leaf, and
-its clock slew at TT came to 59.9 ps there (run r18). An SRAM whose pin lies more
-than 30 um from its leaf driver takes a leaf buffer of its own beside the
-pin, fed by the net that feeds that leaf.
+An SRAM whose clock pin lies more than 30 um from its leaf driver takes a
+leaf buffer of its own beside the pin, fed by the net that feeds that leaf.
 
 Margins
 ~~~~~~~
 
-Release 1.1 signed off with the top's clock slew at TT 0.9 ps under its
-60 ps bar and hold at FF 2.5 ps over its bar. The derivative plans margin
-in, and its sign-off holds both as goals: clock slew at TT 57 ps at most,
-by the SRAMs' own leaf buffers, and hold at FF 5 ps at least, by a last
-hold repair that keeps 14 ps. Sign-off times the shift port paths at FF
-against a reference register of that corner, and read them up to 7.7 ps
-under the flow's figure in run r18, since the flow times SS and FF
-together. In run r19 sign-off reads clock slew 55.557 ps and hold +7.954 ps.
+The derivative plans margin in, and its sign-off holds two goals: clock
+slew at TT 57 ps at most, by the SRAMs' own leaf buffers, and hold at FF
+5 ps at least. Sign-off times the shift port paths at FF against a
+reference register of that corner, while the flow times SS and FF together,
+so sign-off reads those paths some picoseconds under the flow's figure. The
+top's last hold repair therefore keeps 14 ps in both builds. In run r21
+sign-off reads the derivative's top at 45.032 ps of clock slew and +8.5 ps
+of hold, and the release's top at 55.913 ps and +10.3 ps.
